@@ -32,32 +32,24 @@ them. The phase signals tell each side which edges the other side shares:
 
 All three are 1 in every cycle when ``test_mode`` is 1.
 
-The rule for a clk unit that talks to a clk_h unit has two halves:
+The rule for a clk unit that talks to a clk_h unit: it changes the signals
+that the clk_h unit reads only in cycles with ``h_tick`` = 1 (``if (h_tick)``
+around those register updates), and it acts on signals from the clk_h unit
+only in those cycles. A valid/ready handshake then behaves exactly as if both
+sides ran on clk_h: a transfer happens at a shared edge where valid and ready
+are both 1, and both sides see it there. A one-cycle pulse from clk_h (such as
+``chk_valid``) is seen exactly once. The same holds between clk_h and clk_q
+with ``hq_tick``, and between clk and clk_q with ``q_tick``.
 
-- It changes the signals that the clk_h unit reads only on clk edges that are
-  not clk_h edges, that is in cycles with ``h_tick`` = 0 (``if (!h_tick)``
-  around those register updates). Such a change is timed as one clk period to
-  the next clk_h edge.
-- It acts on signals from the clk_h unit only on clk edges that are also
-  clk_h edges, that is in cycles with ``h_tick`` = 1. There it sees the values
-  that the clk_h unit held during the clk_h cycle that just ended, the same
-  values that the clk_h unit itself acts on at that edge.
-
-The first half matters because clk_h comes from a divider register: in RTL
-and zero-delay gate-level simulation, its edge comes after every clk register
-has taken its new value, so a clk register that changed on a shared edge
-would be seen one clk_h cycle early, which the hardware never does. A
-valid/ready handshake then works like this: valid and payload are set on a
-mid edge; at the next shared edge both sides see valid and ready, and a
-transfer happens if both are 1; the clk side notes the transfer there
-(internal state may change on that edge) and updates valid and payload on
-the following mid edge. That sustains one transfer per clk_h cycle. A
-one-clk_h-cycle pulse from clk_h (such as ``chk_valid``) is seen exactly once.
-
-The same two halves hold between clk_h and clk_q with ``hq_tick`` (the clk_h
-side changes signals read by clk_q only when ``hq_tick`` = 0, and acts on
-clk_q signals only when ``hq_tick`` = 1), and between clk and clk_q with
-``q_tick``.
+The top passes every clk to clk_h channel through a phase register
+(``zcp_phase_reg``), a clk register that loads only on clk edges that are not
+clk_h edges. A value that a lane sets on a shared edge thus reaches the clk_h
+unit on the next mid edge and is taken at the following clk_h edge, as the
+lane intends. Without it, RTL and zero-delay gate-level simulation would show
+the clk_h register taking the new value on the same edge, because the divided
+clock's edge comes from a register and follows every clk register's update,
+which the hardware never does. Both paths (shared edge to mid edge, and mid
+edge to clk_h edge) are timed as one clk period.
 
 Every handshake below is a valid/ready pair in this sense: the sender holds
 valid and payload until the transfer, and ready may depend on valid.
@@ -89,11 +81,12 @@ Parser to register bank (clk)
 -----------------------------
 
 ``rw_valid`` (one cycle), ``rw_addr``, ``rw_data``: one register write. The
-parser raises it only in a cycle with ``h_tick`` = 0, so that registers read
-by the clk_h and clk_q units change on a mid edge, and only when every lane is idle, ``xlate_idle`` is 1 and
+parser issues it only when every lane is idle, ``xlate_idle`` is 1 and
 ``cfg_busy`` is 0. ``cfg_busy`` is 1 while derived values are being computed
 (it rises in the cycle after ``rw_valid``); the parser sends no packet to a lane
-while it is 1.
+while it is 1. ``rw_valid`` is raised only in cycles with ``h_tick`` = 1 and
+the bank applies the write in the next cycle, on a mid edge, so registers read
+by the clk_h and clk_q units change between their edges.
 
 Register bank outputs (clk)
 ---------------------------
@@ -124,7 +117,8 @@ beat). The first beat is the one that holds payload byte 0, at lane
 ``dsp_offset``; header bytes have ``bt_keep`` cleared. A standard packet's
 first beat is its beat 0 with ``dsp_offset`` 8; an extended packet's is its
 beat 1 with ``dsp_offset`` 4. A payload packet with no payload byte is still
-given as one beat with ``bt_keep`` zero.
+given as one beat with ``bt_keep`` zero. The first beat comes at least one
+cycle after ``dsp_valid``.
 
 Parser to hole map (clk to clk_h)
 ---------------------------------
@@ -223,6 +217,7 @@ Hole map to event port (clk_h to clk_q)
 ``ev_valid``/``ev_ready`` with ``ev_data``: one event word. ``ctx_kick[c]``
 restarts context ``c``'s resend timer; it is a one-clk_q-cycle pulse in the
 sense above (held over one shared edge). ``ctx_timeout[c]`` is a one-clk_q-cycle
-pulse when the timer of a live context runs out. ``ctx_live`` stops the timers
+pulse when the timer of a live context runs out, and the timer then reloads
+itself. ``ctx_live`` stops the timers
 of contexts that are not live. While ``rst_q_n`` is low the hole map discards
 events instead of waiting.

@@ -206,6 +206,10 @@ beat carries the bad flag is still applied, because the offload only sets the
 flag on payload checksums. The stream index in ``tuser`` is ignored for it.
 
 A packet of one beat with ``tlast`` is legal (a trailer fits in 16 bytes).
+An extended header that ends before its 20 bytes, and a register-write packet
+with EI set, are dropped with reason FORMAT. A register-write beat is applied
+only if it carries all 16 bytes. A packet of an unknown format binds no
+context.
 
 Registers
 ---------
@@ -363,7 +367,8 @@ count plus one is dropped with reason BAD_ID. A payload packet whose last beat
 has the bad flag is discarded with BAD_FLAG, and one whose translation faults
 with FAULT. A packet's bit is set only when its last beat was good and every
 burst of it has been committed to the write master. Leader and trailer bits
-are set when they arrive good.
+are set when their last beat arrives without the bad flag. A leader or
+trailer with the bad flag is dropped with reason BAD_FLAG.
 
 A context completes when all bits from 0 to count + 1 are set and every burst
 it committed has its B response. It then raises FRAME_DONE (with the failed
@@ -429,9 +434,6 @@ Events
    * - 7
      - FORMAT
      - unknown packet format
-   * - 8
-     - ABANDONED
-     - a partner domain's reset ended the packet
 
 Events leave in the order in which they were raised. The event port holds 16
 words. When it is full, new events are lost and counted, and a LOST event is
@@ -484,7 +486,7 @@ that domain stay low.
      - Staging frees the words that lanes had not committed. Committed bursts are written. Lane requests to the cache are abandoned. Every live context is retired (FRAME_DONE incomplete)
    * - ``pcie_rst_n``
      - Contexts, bitmaps, translations, staging and outstanding AXI transactions lost
-     - Lanes discard their packets (ABANDONED). The parser drops payload packets with HOST_RESET while it lasts, and forgets its contexts
+     - Lanes discard their packets. The parser drops every packet but register writes while it lasts, counts them, and forgets its contexts. Once the reset ends it raises one DROP with reason HOST_RESET, context 3 and the count (low 13 bits) in the packet ID field, if any packet was dropped
    * - ``mgmt_rst_n``
      - Event queue and resend timers cleared
      - Events raised while it lasts are lost

@@ -189,6 +189,14 @@ module oswego_zcp #(
   logic [3:0]    pk_reason;
   logic [15:0]   pk_block;
   logic [12:0]   pk_count;
+  logic          pk_valid_c;                  // parser side, before the phase register
+  logic [2:0]    pk_op_c;
+  logic [2:0]    pk_ctx_c;
+  logic [12:0]   pk_pid_c;
+  logic [2:0]    pk_lane_c;
+  logic [3:0]    pk_reason_c;
+  logic [15:0]   pk_block_c;
+  logic [12:0]   pk_count_c;
   logic [7:0]    ctx_live;
   logic [7:0]    ctx_free;
 
@@ -227,17 +235,25 @@ module oswego_zcp #(
     .bt_keep          (bt_keep),
     .bt_last          (bt_last),
     .bt_bad           (bt_bad),
-    .pk_valid         (pk_valid),
+    .pk_valid         (pk_valid_c),
     .pk_ready         (pk_ready),
-    .pk_op            (pk_op),
-    .pk_ctx           (pk_ctx),
-    .pk_pid           (pk_pid),
-    .pk_lane          (pk_lane),
-    .pk_reason        (pk_reason),
-    .pk_block         (pk_block),
-    .pk_count         (pk_count),
+    .pk_op            (pk_op_c),
+    .pk_ctx           (pk_ctx_c),
+    .pk_pid           (pk_pid_c),
+    .pk_lane          (pk_lane_c),
+    .pk_reason        (pk_reason_c),
+    .pk_block         (pk_block_c),
+    .pk_count         (pk_count_c),
     .ctx_live         (ctx_live),
     .ctx_free         (ctx_free)
+  );
+
+  zcp_phase_reg #(.WIDTH(56)) u_pk_phase (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .h_tick (h_tick),
+    .d      ({pk_valid_c, pk_op_c, pk_ctx_c, pk_pid_c, pk_lane_c, pk_reason_c, pk_block_c, pk_count_c}),
+    .q      ({pk_valid, pk_op, pk_ctx, pk_pid, pk_lane, pk_reason, pk_block, pk_count})
   );
 
   // PLACEMENT LANES
@@ -277,6 +293,30 @@ module oswego_zcp #(
   logic [NL*13-1:0]    hs_pid;
   logic [NL*4-1:0]     hs_reason;
 
+  // lane side, before the phase registers
+  logic [NL-1:0]         xl_req_valid_c;
+  logic [NL-1:0]         xl_req_stream_c;
+  logic [NL*19-1:0]      xl_req_vpn_c;
+  logic [NL*2-1:0]       xl_req_epoch_c;
+  logic [NL-1:0]         sa_valid_c;
+  logic [NL-1:0]         sf_valid_c;
+  logic [NL*4-1:0]       sf_slot_c;
+  logic [NL-1:0]         sw_valid_c;
+  logic [NL*8-1:0]       sw_addr_c;
+  logic [NL*256-1:0]     sw_data_c;
+  logic [NL*32-1:0]      sw_mask_c;
+  logic [NL-1:0]         cm_valid_c;
+  logic [NL*4-1:0]       cm_slot_c;
+  logic [NL*4-1:0]       cm_len_c;
+  logic [NL*59-1:0]      cm_addr_c;
+  logic [NL*32-1:0]      cm_first_mask_c;
+  logic [NL*32-1:0]      cm_last_mask_c;
+  logic [NL*3-1:0]       cm_ctx_c;
+  logic [NL-1:0]         hs_valid_c;
+  logic [NL*3-1:0]       hs_ctx_c;
+  logic [NL*13-1:0]      hs_pid_c;
+  logic [NL*4-1:0]       hs_reason_c;
+
   for (genvar lane = 0; lane < NL; lane++) begin : g_lane
     zcp_lane u_lane (
       .clk             (clk),
@@ -304,39 +344,89 @@ module oswego_zcp #(
       .busy            (lane_busy[lane]),
       .chk_valid       (chk_valid[lane]),
       .chk_dup         (chk_dup),
-      .xl_req_valid    (xl_req_valid[lane]),
+      .xl_req_valid    (xl_req_valid_c[lane]),
       .xl_req_ready    (xl_req_ready[lane]),
-      .xl_req_stream   (xl_req_stream[lane]),
-      .xl_req_vpn      (xl_req_vpn[lane*19 +: 19]),
-      .xl_req_epoch    (xl_req_epoch[lane*2 +: 2]),
+      .xl_req_stream   (xl_req_stream_c[lane]),
+      .xl_req_vpn      (xl_req_vpn_c[lane*19 +: 19]),
+      .xl_req_epoch    (xl_req_epoch_c[lane*2 +: 2]),
       .xl_rsp_valid    (xl_rsp_valid[lane]),
       .xl_rsp_epoch    (xl_rsp_epoch),
       .xl_rsp_ppn      (xl_rsp_ppn),
       .xl_rsp_fault    (xl_rsp_fault),
-      .sa_valid        (sa_valid[lane]),
+      .sa_valid        (sa_valid_c[lane]),
       .sa_ready        (sa_ready[lane]),
       .sa_slot         (sa_slot),
-      .sf_valid        (sf_valid[lane]),
+      .sf_valid        (sf_valid_c[lane]),
       .sf_ready        (sf_ready[lane]),
-      .sf_slot         (sf_slot[lane*4 +: 4]),
-      .sw_valid        (sw_valid[lane]),
+      .sf_slot         (sf_slot_c[lane*4 +: 4]),
+      .sw_valid        (sw_valid_c[lane]),
       .sw_ready        (sw_ready[lane]),
-      .sw_addr         (sw_addr[lane*8 +: 8]),
-      .sw_data         (sw_data[lane*256 +: 256]),
-      .sw_mask         (sw_mask[lane*32 +: 32]),
-      .cm_valid        (cm_valid[lane]),
+      .sw_addr         (sw_addr_c[lane*8 +: 8]),
+      .sw_data         (sw_data_c[lane*256 +: 256]),
+      .sw_mask         (sw_mask_c[lane*32 +: 32]),
+      .cm_valid        (cm_valid_c[lane]),
       .cm_ready        (cm_ready[lane]),
-      .cm_slot         (cm_slot[lane*4 +: 4]),
-      .cm_len          (cm_len[lane*4 +: 4]),
-      .cm_addr         (cm_addr[lane*59 +: 59]),
-      .cm_first_mask   (cm_first_mask[lane*32 +: 32]),
-      .cm_last_mask    (cm_last_mask[lane*32 +: 32]),
-      .cm_ctx          (cm_ctx[lane*3 +: 3]),
-      .hs_valid        (hs_valid[lane]),
+      .cm_slot         (cm_slot_c[lane*4 +: 4]),
+      .cm_len          (cm_len_c[lane*4 +: 4]),
+      .cm_addr         (cm_addr_c[lane*59 +: 59]),
+      .cm_first_mask   (cm_first_mask_c[lane*32 +: 32]),
+      .cm_last_mask    (cm_last_mask_c[lane*32 +: 32]),
+      .cm_ctx          (cm_ctx_c[lane*3 +: 3]),
+      .hs_valid        (hs_valid_c[lane]),
       .hs_ready        (hs_ready[lane]),
-      .hs_ctx          (hs_ctx[lane*3 +: 3]),
-      .hs_pid          (hs_pid[lane*13 +: 13]),
-      .hs_reason       (hs_reason[lane*4 +: 4])
+      .hs_ctx          (hs_ctx_c[lane*3 +: 3]),
+      .hs_pid          (hs_pid_c[lane*13 +: 13]),
+      .hs_reason       (hs_reason_c[lane*4 +: 4])
+    );
+
+    zcp_phase_reg #(.WIDTH(482)) u_lane_phase (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .h_tick (h_tick),
+      .d      ({xl_req_valid_c[lane],
+                 xl_req_stream_c[lane],
+                 xl_req_vpn_c[lane*19 +: 19],
+                 xl_req_epoch_c[lane*2 +: 2],
+                 sa_valid_c[lane],
+                 sf_valid_c[lane],
+                 sf_slot_c[lane*4 +: 4],
+                 sw_valid_c[lane],
+                 sw_addr_c[lane*8 +: 8],
+                 sw_data_c[lane*256 +: 256],
+                 sw_mask_c[lane*32 +: 32],
+                 cm_valid_c[lane],
+                 cm_slot_c[lane*4 +: 4],
+                 cm_len_c[lane*4 +: 4],
+                 cm_addr_c[lane*59 +: 59],
+                 cm_first_mask_c[lane*32 +: 32],
+                 cm_last_mask_c[lane*32 +: 32],
+                 cm_ctx_c[lane*3 +: 3],
+                 hs_valid_c[lane],
+                 hs_ctx_c[lane*3 +: 3],
+                 hs_pid_c[lane*13 +: 13],
+                 hs_reason_c[lane*4 +: 4]}),
+      .q      ({xl_req_valid[lane],
+                 xl_req_stream[lane],
+                 xl_req_vpn[lane*19 +: 19],
+                 xl_req_epoch[lane*2 +: 2],
+                 sa_valid[lane],
+                 sf_valid[lane],
+                 sf_slot[lane*4 +: 4],
+                 sw_valid[lane],
+                 sw_addr[lane*8 +: 8],
+                 sw_data[lane*256 +: 256],
+                 sw_mask[lane*32 +: 32],
+                 cm_valid[lane],
+                 cm_slot[lane*4 +: 4],
+                 cm_len[lane*4 +: 4],
+                 cm_addr[lane*59 +: 59],
+                 cm_first_mask[lane*32 +: 32],
+                 cm_last_mask[lane*32 +: 32],
+                 cm_ctx[lane*3 +: 3],
+                 hs_valid[lane],
+                 hs_ctx[lane*3 +: 3],
+                 hs_pid[lane*13 +: 13],
+                 hs_reason[lane*4 +: 4]})
     );
   end
 

@@ -27,7 +27,6 @@ package zcp_pkg;
   localparam logic [3:0] DROP_FAULT = 4'd5;
   localparam logic [3:0] DROP_HOST_RESET = 4'd6;
   localparam logic [3:0] DROP_FORMAT = 4'd7;
-  localparam logic [3:0] DROP_ABANDONED = 4'd8;
 
   // EVENT TYPES
   localparam logic [3:0] EVT_FRAME_START = 4'd1;
