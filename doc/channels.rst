@@ -97,7 +97,9 @@ Per stream, stream 1 in the high half: ``cfg_width``, ``cfg_height``,
 ``cfg_pt_length``, derived ``cfg_line_bytes`` (18 bits, WIDTH x
 BYTES_PER_PIXEL) and ``cfg_image_bytes`` (32 bits, line bytes x HEIGHT), and
 ``cfg_xlate_gen`` (4 bits a stream, incremented by every write to PT_BASE,
-PT_LENGTH, or XLATE_INVALIDATE with that stream's bit). Global:
+PT_LENGTH, or XLATE_INVALIDATE with that stream's bit, in the same cycle as
+the register it follows, so that no read issued with an old base can install
+an entry under the new generation). Global:
 ``cfg_enable``, ``cfg_resend_timeout``.
 
 Parser to lanes (clk)
@@ -184,8 +186,10 @@ Lanes to staging (clk to clk_h)
 Staging holds 16 burst slots of 16 words (slot ``s`` is words ``16s`` to
 ``16s + 15``).
 
-- ``sa_valid[i]``/``sa_ready[i]`` with ``sa_slot``: lane ``i`` is given a
-  free slot.
+- ``sa_valid[i]``/``sa_ready[i]`` with ``sa_slot``: lane ``i`` asks for a
+  free slot with ``sa_valid`` and holds it until ``sa_ready[i]``. Staging
+  raises ``sa_ready`` for one asking lane at a time, with ``sa_slot``, and
+  holds both until the transfer.
 - ``sw_valid[i]``/``sw_ready[i]`` with ``sw_addr`` (word), ``sw_data`` (256
   bits) and ``sw_mask`` (one bit a byte): a word write into a slot the lane
   owns. One word a clk_h cycle is written, round robin among the lanes.
@@ -206,7 +210,9 @@ slot belongs to the write master, which reports it on ``take_valid`` /
 valid at the next rising clk_h edge), and frees it with ``rel_valid`` /
 ``rel_slot`` after the burst's last W beat.
 
-A burst counts for its context when its commit is accepted. ``ctx_idle[c]`` is
+``take_valid`` and ``rel_valid`` follow the commit and the last W beat by one
+clk_h cycle. A burst counts for its context when its commit is accepted, and
+the context's counts change one cycle later. ``ctx_idle[c]`` is
 1 when every committed burst of context ``c`` has its B response;
 ``ctx_failed[c]`` is 1 when one of them was an error. ``ctx_clear[c]`` (one
 cycle, from the hole map at BIND) zeroes both.
