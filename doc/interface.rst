@@ -365,7 +365,8 @@ than the context's packet count (BAD_ID), or its bit is already set
 (DUPLICATE). A leader with a nonzero ID or a trailer with an ID other than the
 count plus one is dropped with reason BAD_ID. A payload packet whose last beat
 has the bad flag is discarded with BAD_FLAG, and one whose translation faults
-with FAULT. A packet's bit is set only when its last beat was good and every
+with FAULT. When several drop reasons apply to one payload packet, DUPLICATE is reported
+first, then FAULT, BAD_FLAG and BAD_ID. A packet's bit is set only when its last beat was good and every
 burst of it has been committed to the write master. Leader and trailer bits
 are set when their last beat arrives without the bad flag. A leader or
 trailer with the bad flag is dropped with reason BAD_FLAG.
