@@ -1,0 +1,82 @@
+# LAYOUT TOOLS
+# laypnr runs every layout stage, with OpenROAD's commands; openroad draws the pictures
+# and KLayout merges the GDS.
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+
+LAYOUT_ENV = RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR_REPORTS) THREADS=$(THREADS) \
+  NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+  MACRO_LEFS="$(MACRO_LEFS)" MACRO_LIBS="$(MACRO_LIBS)" \
+  FLOORPLAN_PLAN=$(PNR_DIR)/floorplan_plan.tcl SCAN_CHAINS=$(PNR_DIR)/scan_chains.tcl \
+  VIEWS_DIR=$(VIEWS_DIR)
+
+# One step: the script's log goes to logs/, its wall time to logs/times.txt.
+define layout_step
+	@echo "layout: $(1)"
+	@start=$$(date +%s); \
+	if ! $(LAYOUT_ENV) $(LAYPNR) -exit flow/$(1).tcl > $(PNR_LOGS)/$(1).log 2>&1; then \
+	  tail -30 $(PNR_LOGS)/$(1).log; exit 1; fi; \
+	grep -q '^\[ERROR' $(PNR_LOGS)/$(1).log && { grep '^\[ERROR' $(PNR_LOGS)/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(PNR_LOGS)/times.txt
+endef
+
+# SRAM VIEWS
+# The kit's SRAM LEFs carry no antenna data, so each input pin gets a gate area in
+# a run-time copy, and the router protects the nets into them.
+$(PNR_DIR)/lef/%.lef: $(KIT)/sky130_sram_macros/lef/%.lef scripts/macro_lef.py | $(PNR_DIR)/lef
+	$(PYTHON) scripts/macro_lef.py $< $@
+
+# FLOORPLAN, GRID, SCAN SWAP
+$(PNR_DIR)/1_3_scan_swap.def: $(PNR_STAMPS)/floorplan.sha | $(PNR_LOGS) $(PNR_REPORTS)
+	$(PYTHON) scripts/floorplan.py --netlist $(NETLIST) --top $(DESIGN) --settings flow/settings.tcl \
+	  --lef $(KIT_CELL_LEF) $(foreach l,$(MACRO_LEFS),--lef $(l)) \
+	  --tcl $(PNR_DIR)/floorplan_plan.tcl --json $(PNR_REPORTS)/floorplan.json
+	$(call layout_step,floorplan)
+	$(call layout_step,pdn)
+	$(call layout_step,scan_swap)
+
+# PLACEMENT
+$(PNR_DIR)/2_3_detail_place.def: $(PNR_STAMPS)/place.sha | $(PNR_LOGS) $(PNR_REPORTS)
+	$(call layout_step,global_place)
+	$(PYTHON) scripts/scan_chains.py --def $(PNR_DIR)/2_1_global_place.def --settings flow/settings.tcl \
+	  --tcl $(PNR_DIR)/scan_chains.tcl --report $(PNR_REPORTS)/scan_chains.txt
+	$(call layout_step,scan_stitch)
+	$(call layout_step,detail_place)
+
+# CLOCK TREE
+$(PNR_DIR)/3_2_clock_repair.def: $(PNR_STAMPS)/cts.sha | $(PNR_LOGS) $(PNR_REPORTS)
+	$(call layout_step,clock_tree)
+	$(call layout_step,clock_repair)
+
+# ROUTING
+$(PNR_DIR)/4_3_fill.def: $(PNR_STAMPS)/route.sha | $(PNR_LOGS) $(PNR_REPORTS)
+	$(call layout_step,global_route)
+	$(call layout_step,detail_route)
+	$(call layout_step,fill)
+
+# ECO
+$(PNR_DIR)/5_eco.def: $(PNR_STAMPS)/eco.sha | $(PNR_LOGS) $(PNR_REPORTS)
+	$(call layout_step,eco)
+
+# VIEWS
+$(VIEWS_DIR)/$(DESIGN).lef: $(PNR_STAMPS)/views.sha | $(PNR_LOGS) $(VIEWS_DIR)
+	$(call layout_step,views)
+
+# GDS
+$(PNR_DIR)/6_final.gds: $(PNR_STAMPS)/gds.sha
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r scripts/def_to_gds.py \
+	  -rd def_path=$(PNR_DIR)/5_eco.def -rd out=$@ -rd tech_lef=$(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+	  -rd lefs="$(KIT_CELL_LEF) $(MACRO_LEFS)" \
+	  -rd gds="$(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(foreach m,$(SRAMS),$(KIT)/sky130_sram_macros/gds/$(m).gds)" \
+	  -rd layers=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt > $(PNR_LOGS)/gds.log 2>&1
+
+# PICTURES
+PICTURE_ENV = QT_QPA_PLATFORM=offscreen TECH_LEF=$(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+  CELL_LEF=$(KIT_CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)"
+
+$(PICTURES)/placed.png: $(PNR_DIR)/2_3_detail_place.def flow/picture.tcl
+	$(PICTURE_ENV) DEF=$< PNG=$@ $(OPENROAD) -exit -no_init flow/picture.tcl > $(PNR_LOGS)/picture_placed.log 2>&1
+
+$(PICTURES)/routed.png: $(PNR_DIR)/4_3_fill.def flow/picture.tcl
+	$(PICTURE_ENV) DEF=$< PNG=$@ $(OPENROAD) -exit -no_init flow/picture.tcl > $(PNR_LOGS)/picture_routed.log 2>&1
