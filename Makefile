@@ -1,0 +1,101 @@
+DESIGN := oswego_zcp
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+LIB_DIR := $(BUILD)/lib
+PNR_DIR := $(BUILD)/pnr
+PNR_LOGS := $(PNR_DIR)/logs
+PNR_REPORTS := $(PNR_DIR)/reports
+PNR_STAMPS := $(PNR_DIR)/stamps
+VIEWS_DIR := $(BUILD)/views
+PICTURES := runs
+
+NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
+FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
+THREADS ?= 8
+PYTHON ?= python3
+
+KIT := $(PDK_ROOT)/sky130A/libs.ref
+SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+KIT_CELL_LEF := $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+KIT_MACRO_LEFS := $(foreach m,$(SRAMS),$(KIT)/sky130_sram_macros/lef/$(m).lef)
+MACRO_LEFS := $(foreach m,$(SRAMS),$(PNR_DIR)/lef/$(m).lef)
+MACRO_LIBS := $(foreach m,$(SRAMS),$(LIB_DIR)/$(m)_TT_1p8V_25C.lib)
+
+.PHONY: all synth floorplan place cts route eco gds views picture check-floorplan \
+  check-floorplan-fails clean FORCE
+
+all: route
+
+-include tools/synth.mk
+include tools/pnr.mk
+
+# STAGES
+synth: $(NETLIST)
+floorplan: $(PNR_DIR)/1_3_scan_swap.def
+place: $(PNR_DIR)/2_3_detail_place.def
+cts: $(PNR_DIR)/3_2_clock_repair.def
+route: $(PNR_DIR)/4_3_fill.def
+eco: $(PNR_DIR)/5_eco.def
+gds: $(PNR_DIR)/6_final.gds
+views: $(VIEWS_DIR)/$(DESIGN).lef
+picture: $(PICTURES)/placed.png $(PICTURES)/routed.png
+
+# FOLDERS
+$(PNR_DIR) $(PNR_LOGS) $(PNR_REPORTS) $(PNR_STAMPS) $(PNR_DIR)/lef $(VIEWS_DIR):
+	mkdir -p $@
+
+# CONTENT STAMPS
+# A stage's stamp holds one hash of its inputs' content and of the settings that
+# shape it. The file is rewritten only when the hash changes, so a stage is redone
+# when its inputs change and not when they are merely touched.
+define stamp
+	@{ sha256sum $(sort $(2)); echo '$(3)'; } | sha256sum | cut -c1-64 > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
+endef
+
+FLOW_COMMON := flow/common.tcl flow/settings.tcl scripts/flowlib.py
+STAMP_WORDS := threads=$(THREADS)
+
+$(PNR_STAMPS)/floorplan.sha: $(NETLIST) $(FUNC_SDC) $(MACRO_LEFS) $(MACRO_LIBS) FORCE | $(PNR_STAMPS)
+	$(call stamp,$@,$(NETLIST) $(FUNC_SDC) $(MACRO_LEFS) $(MACRO_LIBS) $(FLOW_COMMON) \
+	  scripts/floorplan.py flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl,$(STAMP_WORDS))
+
+$(PNR_STAMPS)/place.sha: $(PNR_DIR)/1_3_scan_swap.def FORCE | $(PNR_STAMPS)
+	$(call stamp,$@,$< $(FUNC_SDC) $(FLOW_COMMON) scripts/scan_chains.py \
+	  flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl,$(STAMP_WORDS))
+
+$(PNR_STAMPS)/cts.sha: $(PNR_DIR)/2_3_detail_place.def FORCE | $(PNR_STAMPS)
+	$(call stamp,$@,$< $(FUNC_SDC) $(FLOW_COMMON) flow/clock_tree.tcl flow/clock_repair.tcl,$(STAMP_WORDS))
+
+$(PNR_STAMPS)/route.sha: $(PNR_DIR)/3_2_clock_repair.def FORCE | $(PNR_STAMPS)
+	$(call stamp,$@,$< $(FUNC_SDC) $(FLOW_COMMON) flow/global_route.tcl flow/detail_route.tcl \
+	  flow/fill.tcl,$(STAMP_WORDS))
+
+$(PNR_STAMPS)/eco.sha: $(PNR_DIR)/4_3_fill.def FORCE | $(PNR_STAMPS)
+	$(call stamp,$@,$< $(FUNC_SDC) $(FLOW_COMMON) flow/eco.tcl $(wildcard flow/eco_edits.tcl),$(STAMP_WORDS))
+
+$(PNR_STAMPS)/views.sha: $(PNR_DIR)/5_eco.def FORCE | $(PNR_STAMPS)
+	$(call stamp,$@,$< $(FUNC_SDC) $(FLOW_COMMON) flow/views.tcl,$(STAMP_WORDS))
+
+$(PNR_STAMPS)/gds.sha: $(PNR_DIR)/5_eco.def FORCE | $(PNR_STAMPS)
+	$(call stamp,$@,$< scripts/def_to_gds.py,)
+
+# FLOORPLAN CHECK
+CHECK_DEF ?= $(PNR_DIR)/2_3_detail_place.def
+CHECK_ARGS = --settings flow/settings.tcl --lef $(KIT_CELL_LEF) $(foreach l,$(KIT_MACRO_LEFS),--lef $(l))
+
+check-floorplan: $(CHECK_DEF)
+	$(PYTHON) scripts/check_floorplan.py $(CHECK_ARGS) --def $(CHECK_DEF)
+
+# The check must refuse a floorplan with a macro moved into the notch.
+check-floorplan-fails:
+	@if $(PYTHON) scripts/check_floorplan.py $(CHECK_ARGS) --def tests/cases/macro_in_notch.def \
+	  > $(BUILD)/check_floorplan_fails.log 2>&1; then \
+	  cat $(BUILD)/check_floorplan_fails.log; echo "check-floorplan passed a bad floorplan"; exit 1; fi
+	@grep -q "notch" $(BUILD)/check_floorplan_fails.log || { cat $(BUILD)/check_floorplan_fails.log; exit 1; }
+	@grep "FAIL" $(BUILD)/check_floorplan_fails.log
+	@echo "check-floorplan refused tests/cases/macro_in_notch.def as it should"
+
+clean:
+	rm -rf $(PNR_DIR) $(VIEWS_DIR)

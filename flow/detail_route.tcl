@@ -1,0 +1,17 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+load_stage 4_1_global_route
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# DETAILED ROUTE
+detailed_route -bottom_routing_layer met1 -top_routing_layer $top_signal_layer \
+  -output_drc $reports/route_drc.rpt -verbose 1
+check_antennas -report_file $reports/antenna_detail_route.rpt
+
+# REPORTS
+report_tns
+report_wns
+report_worst_slack -min
+save_stage 4_2_detail_route

@@ -1,0 +1,39 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+load_stage 3_2_clock_repair
+set_propagated_clock [all_clocks]
+
+# LAYERS
+# Signals stay on met1 to met4; met5 carries only the supply grid.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment met1 $route_adjust_met1
+set_global_routing_layer_adjustment met2 $route_adjust_met2
+set_global_routing_layer_adjustment met3 $route_adjust_met3
+set_global_routing_layer_adjustment met4 $route_adjust_met4
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
+
+# ANTENNAS
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $antenna_margin -iterations $antenna_iterations
+check_antennas -report_file $reports/antenna_global_route.rpt
+
+# REPAIR
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $place_padding -right $place_padding
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+
+# REPORTS
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -min
+report_design_area
+save_stage 4_1_global_route

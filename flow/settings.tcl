@@ -1,0 +1,88 @@
+# DESIGN
+set design oswego_zcp
+set site unithd
+set site_width 0.46
+set row_height 2.72
+
+# FLOORPLAN
+set core_utilization 0.56
+set utilization_tolerance 0.015
+set utilization_placed_max 0.70
+set notch_x 0.60                   ;# of the bounding box width
+set notch_y 0.55                   ;# of the bounding box height
+set core_margin_x 10.12            ;# 22 sites
+set core_margin_y 10.88            ;# 4 rows
+set macro_channel 60.0
+set macro_channel_min 40.0
+set macro_halo 10.0
+set macro_top_pitch 6.9
+set macro_top_offset 0.8
+set macro_top_tolerance 0.7
+set south_strip 60.0
+set west_strip 60.0
+set clock_pin_x 0.43               ;# of the bounding box width
+set pin_edge_clearance 20.0
+
+# PINS
+set pins_west {m_axi_wr_* m_axi_rd_* clk_h_out}
+set pins_notch {s_axis_*}
+set pins_south {evt_* clk clk_q_out por_n mac_rst_n pcie_rst_n mgmt_rst_n test_mode scan_en scan_in* scan_out*}
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+
+# TAPS
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+
+# POWER GRID
+set power_net VDD
+set ground_net VSS
+set rail_width 0.48
+set strap_met4_width 1.6
+set strap_met4_pitch 27.14
+set strap_met4_offset 13.57
+set strap_met5_width 1.6
+set strap_met5_pitch 27.2
+set strap_met5_offset 13.6
+set supply_pin_length 4.0
+set macro_grid_halo 2.0
+
+# SCAN
+set scan_chains 16
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_bins 64                   ;# columns of the serpentine that orders the flops
+
+# PLACEMENT
+set place_density 0.62
+set place_padding 1
+set dont_use_cells {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+
+# CLOCK TREE
+set clock_root_x 0.43
+set clock_root_y 0.44
+set cts_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_max_skew 0.45
+set cts_sink_cluster 40
+set clock_skew_max 0.6
+set clock_latency_max_clk 4.5
+set clock_latency_max_divided 5.0
+set scan_enable_fanout 24
+set hold_margin 0.1
+set setup_margin 0.0
+
+# ROUTING
+set signal_layers met1-met4
+set clock_layers met3-met4
+set top_signal_layer met4
+set top_supply_layer met5
+set route_adjust_met1 0.45
+set route_adjust_met2 0.35
+set route_adjust_met3 0.10
+set route_adjust_met4 0.10
+set antenna_margin 30
+set antenna_iterations 5
+set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+set decap_cells {sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12}
