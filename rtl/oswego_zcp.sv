@@ -1,6 +1,6 @@
 // GVSP zero-copy placement engine for one camera port.
 module oswego_zcp #(
-  parameter int NUM_LANES = 4
+  parameter int NUM_LANES = 3
 ) (
   input  logic         clk,
   input  logic         por_n,
@@ -430,6 +430,44 @@ module oswego_zcp #(
     );
   end
 
+  // CLK DOMAIN RESET SEEN FROM CLK_H
+  // Thousands of clk_h registers read the clk domain's reset as data. One clk_h
+  // register takes it first, so its fan-out gets a clk_h period. It leaves its
+  // own reset high, so that the first clk_h cycle after pcie_rst_n ends serves
+  // the lanes normally.
+  logic rst_c_h_n;
+
+  always_ff @(posedge clk_h or negedge rst_h_n) begin
+    if (!rst_h_n) begin
+      rst_c_h_n <= 1'b1;
+    end else begin
+      rst_c_h_n <= rst_n;
+    end
+  end
+
+  // TRANSLATION SETTINGS SEEN FROM CLK_H
+  // The page-table base, length, stride and invalidation count pass one clk_h
+  // register together, so the cache's address arithmetic gets a clk_h period
+  // and a new base never arrives ahead of its invalidation.
+  logic [121:0] cfg_h_pt_base;
+  logic [39:0]  cfg_h_pt_length;
+  logic [47:0]  cfg_h_stride;
+  logic [7:0]   cfg_h_xlate_gen;
+
+  always_ff @(posedge clk_h or negedge rst_h_n) begin
+    if (!rst_h_n) begin
+      cfg_h_pt_base <= '0;
+      cfg_h_pt_length <= '0;
+      cfg_h_stride <= '0;
+      cfg_h_xlate_gen <= '0;
+    end else begin
+      cfg_h_pt_base <= cfg_pt_base;
+      cfg_h_pt_length <= cfg_pt_length;
+      cfg_h_stride <= cfg_stride;
+      cfg_h_xlate_gen <= cfg_xlate_gen;
+    end
+  end
+
   // STAGING BUFFER
   logic         take_valid;
   logic [3:0]   take_slot;
@@ -442,7 +480,7 @@ module oswego_zcp #(
   zcp_staging #(.NUM_LANES(NL)) u_staging (
     .clk        (clk_h),
     .rst_n      (rst_h_n),
-    .rst_c_n    (rst_n),
+    .rst_c_n    (rst_c_h_n),
     .sa_valid   (sa_valid),
     .sa_ready   (sa_ready),
     .sa_slot    (sa_slot),
@@ -509,11 +547,11 @@ module oswego_zcp #(
   zcp_xlate_cache #(.NUM_LANES(NL)) u_xlate_cache (
     .clk              (clk_h),
     .rst_n            (rst_h_n),
-    .rst_c_n          (rst_n),
-    .cfg_stride       (cfg_stride),
-    .cfg_pt_base      (cfg_pt_base),
-    .cfg_pt_length    (cfg_pt_length),
-    .cfg_xlate_gen    (cfg_xlate_gen),
+    .rst_c_n          (rst_c_h_n),
+    .cfg_stride       (cfg_h_stride),
+    .cfg_pt_base      (cfg_h_pt_base),
+    .cfg_pt_length    (cfg_h_pt_length),
+    .cfg_xlate_gen    (cfg_h_xlate_gen),
     .idle             (xlate_idle),
     .xl_req_valid     (xl_req_valid),
     .xl_req_ready     (xl_req_ready),
@@ -549,7 +587,7 @@ module oswego_zcp #(
   zcp_hole_map #(.NUM_LANES(NL)) u_hole_map (
     .clk         (clk_h),
     .rst_n       (rst_h_n),
-    .rst_c_n     (rst_n),
+    .rst_c_n     (rst_c_h_n),
     .rst_q_n     (rst_q_n),
     .scan_en     (scan_en),
     .hq_tick     (hq_tick),

@@ -114,9 +114,20 @@ module zcp_event_port
   // RESEND TIMERS
   // A timer that runs out reloads at once. The hole map kicks it again after
   // its scan, which restarts the period from there.
-  logic timeout_enabled;
+  // The period is copied into clk_q first, so the reload and the enable test
+  // get a whole clk_q period instead of the one clk period of the crossing.
+  logic [23:0] timeout_period;
+  logic        timeout_enabled;
 
-  assign timeout_enabled = (cfg_resend_timeout != 24'd0);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timeout_period <= 24'd0;
+      timeout_enabled <= 1'b0;
+    end else begin
+      timeout_period <= cfg_resend_timeout;
+      timeout_enabled <= (cfg_resend_timeout != 24'd0);
+    end
+  end
 
   for (genvar c = 0; c < 8; c++) begin : g_timer
     if (c % 4 == 3) begin : g_unused
@@ -138,13 +149,13 @@ module zcp_event_port
         end else begin
           ctx_timeout[c] <= expire;
           if (ctx_kick[c]) begin
-            remaining <= cfg_resend_timeout;
+            remaining <= timeout_period;
             running <= timeout_enabled;
           end else if (running) begin
             if (!ctx_live[c] || !timeout_enabled) begin
               running <= 1'b0;
             end else if (expire) begin
-              remaining <= cfg_resend_timeout;
+              remaining <= timeout_period;
             end else begin
               remaining <= remaining - 24'd1;
             end

@@ -119,10 +119,22 @@ module zcp_lane (
   logic [17:0] line_bytes;
   logic [31:0] image_bytes;
 
-  assign stride = stream_q ? cfg_stride[47:24] : cfg_stride[23:0];
-  assign payload_size = stream_q ? cfg_payload_size[27:14] : cfg_payload_size[13:0];
-  assign line_bytes = stream_q ? cfg_line_bytes[35:18] : cfg_line_bytes[17:0];
-  assign image_bytes = stream_q ? cfg_image_bytes[63:32] : cfg_image_bytes[31:0];
+  // The stream's half is copied at dispatch, so that the address and burst
+  // arithmetic starts from flip-flops. The copy stays equal to the bank
+  // because the parser writes the geometry only while every lane is idle.
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      stride <= '0;
+      payload_size <= '0;
+      line_bytes <= '0;
+      image_bytes <= '0;
+    end else if (dsp_valid) begin
+      stride <= dsp_stream ? cfg_stride[47:24] : cfg_stride[23:0];
+      payload_size <= dsp_stream ? cfg_payload_size[27:14] : cfg_payload_size[13:0];
+      line_bytes <= dsp_stream ? cfg_line_bytes[35:18] : cfg_line_bytes[17:0];
+      image_bytes <= dsp_stream ? cfg_image_bytes[63:32] : cfg_image_bytes[31:0];
+    end
+  end
 
   // HANDSHAKES ON CLK_H EDGES
   logic hs_done;
@@ -380,8 +392,6 @@ module zcp_lane (
   logic [4:0]  pass_end_offset;
   logic [4:0]  close_offset;
 
-  assign has_bytes = head_hold && (lane_pos < hold_end);
-  assign avail = hold_end - lane_pos;
   assign fits = (burst_rem <= {5'b0, avail});
   assign pass_count = (fits && !seam_ready) ? burst_rem[4:0] : avail;
   assign pass_close = fits || hold_last;
@@ -444,6 +454,71 @@ module zcp_lane (
     end
   end
 
+  // REST OF THE HELD BEAT
+  // avail (hold_end - lane_pos, modulo 32) and has_bytes are registered and
+  // kept in step with lane_pos and hold_end, to keep the subtraction out of
+  // the pass decision. On a load the start lane is taken off before the keep
+  // bits select, which leaves no adder behind the FIFO read.
+  logic [4:0] load_pos;
+  logic [4:0] load_avail;
+  logic       load_has_bytes;
+  logic [4:0] kept_avail;
+  logic       kept_has_bytes;
+  logic [4:0] short_pos;
+  logic       short_pass;
+  logic [4:0] avail_left;
+
+  // {has_bytes, avail} of the head beat with the next byte at lane pos
+  function automatic logic [5:0] head_rest(input logic [15:0] keep, input logic [4:0] pos);
+    logic [4:0] rest;
+    logic       has;
+    rest = 5'd0 - pos;
+    has = 1'b0;
+    for (int lane = 0; lane < 16; lane++) begin
+      if (keep[lane]) begin
+        rest = 5'(lane + 1) - pos;
+      end
+      if (keep[lane] && (5'(lane) >= pos)) begin
+        has = 1'b1;
+      end
+    end
+    return {has, rest};
+  endfunction
+
+  assign load_pos = first_beat ? {1'b0, offset_q} : 5'd0;
+  assign {load_has_bytes, load_avail} = head_rest(head_keep, load_pos);
+  assign {kept_has_bytes, kept_avail} = head_rest(head_keep, lane_pos);
+
+  assign short_pos = lane_pos + burst_rem[4:0];
+  assign short_pass = fits && !seam_ready;
+
+  // When a pass ends the burst inside the beat, burst_rem is at most avail
+  // and avail_left bytes stay. A seam starts the next burst with them.
+  assign avail_left = avail - burst_rem[4:0];
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      avail <= '0;
+      has_bytes <= 1'b0;
+    end else if (dsp_valid) begin
+      if (hold_load) begin
+        avail <= kept_avail;
+        has_bytes <= head_hold && kept_has_bytes;
+      end
+    end else if (finish || dropping) begin
+      avail <= hold_load ? head_end : hold_end;
+      has_bytes <= 1'b0;
+    end else if (hold_load) begin
+      avail <= load_avail;
+      has_bytes <= load_has_bytes;
+    end else if (hold_pop) begin
+      has_bytes <= 1'b0;
+    end else if (pass_issue) begin
+      avail <= short_pass ? avail_left : 5'd0;
+      has_bytes <= short_pass && (short_pos < hold_end);
+    end
+  end
+
   always_ff @(posedge gclk) begin
     if (hold_load) begin
       hold_data <= head_data;
@@ -468,7 +543,7 @@ module zcp_lane (
     end else if (finish || dropping) begin
       burst_open <= 1'b0;
     end else if (seam) begin
-      burst_rem <= desc_len + burst_rem - {5'b0, avail};
+      burst_rem <= desc_len - {5'b0, avail_left};
       dest_lane <= dest_lane + avail;
       last_offset <= pass_end_offset;
       first_burst <= 1'b0;

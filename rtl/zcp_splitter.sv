@@ -40,10 +40,15 @@ module zcp_splitter (
   logic [12:0] gap_low;
   logic [11:0] gap_high;
 
+  logic [11:0] limit_offset;
+  logic        limit_chunk;
+  logic [17:0] limit_line_rem;
+  logic [13:0] limit_payload_rem;
   logic [9:0]  page_limit;
   logic [9:0]  line_limit;
   logic [9:0]  payload_limit;
-  logic [9:0]  first_limit;
+  logic [9:0]  page_room;
+  logic [9:0]  rem_room;
   logic [9:0]  plan_length;
 
   logic [12:0] next_offset;
@@ -61,13 +66,36 @@ module zcp_splitter (
   end
 
   // BURST LENGTH
-  // Only the last 512 bytes of a page can put the page end nearer than the
-  // 16-word limit.
-  assign page_limit = (page_offset[11:9] == 3'b111) ? (10'd512 - {1'b0, page_offset[8:0]}) : (10'd512 - {5'b0, page_offset[4:0]});
-  assign line_limit = (in_chunk || (line_rem[17:9] != '0) || (line_rem == '0)) ? 10'd512 : line_rem[9:0];
-  assign payload_limit = (payload_rem[13:9] != '0) ? 10'd512 : payload_rem[9:0];
-  assign first_limit = (page_limit < line_limit) ? page_limit : line_limit;
-  assign plan_length = (payload_limit < first_limit) ? payload_limit : first_limit;
+  // The limits are found from the position that IDLE or MOVE loads, one
+  // cycle before PLAN, which then takes only the smaller of two. Only the
+  // last 512 bytes of a page can put the page end nearer than the 16-word
+  // limit.
+  always_comb begin
+    if (state == IDLE) begin
+      limit_offset = start_vaddr[11:0];
+      limit_chunk = start_chunk;
+      limit_line_rem = start_line_rem;
+      limit_payload_rem = payload_size;
+    end else begin
+      limit_offset = image_end ? chunk_base[11:0] : (line_end ? gap_offset[11:0] : next_offset[11:0]);
+      limit_chunk = in_chunk || image_end;
+      limit_line_rem = (line_end && !image_end) ? line_bytes : line_rem;
+      limit_payload_rem = payload_rem;
+    end
+  end
+
+  assign page_limit = (limit_offset[11:9] == 3'b111) ? (10'd512 - {1'b0, limit_offset[8:0]}) : (10'd512 - {5'b0, limit_offset[4:0]});
+  assign line_limit = (limit_chunk || (limit_line_rem[17:9] != '0) || (limit_line_rem == '0)) ? 10'd512 : limit_line_rem[9:0];
+  assign payload_limit = (limit_payload_rem[13:9] != '0) ? 10'd512 : limit_payload_rem[9:0];
+
+  always_ff @(posedge clk) begin
+    if ((state == IDLE) || (state == MOVE)) begin
+      page_room <= page_limit;
+      rem_room <= (payload_limit < line_limit) ? payload_limit : line_limit;
+    end
+  end
+
+  assign plan_length = (page_room < rem_room) ? page_room : rem_room;
 
   // PLANNER
   assign done = (state == FINISHED) && !burst_valid;
