@@ -1,0 +1,149 @@
+# SETTINGS
+# laypnr runs the clock and crossing scripts, and poppy the scan simulation. openroad runs the
+# scripts on a placed layout too (CHECK_TOOL=openroad CHECK_TOOL_FLAGS=-no_init), but its SPEF
+# reader drops every net whose name holds a '/', so the scripts stop there on a routed one.
+BUILD ?= build
+PNR_DIR ?= $(BUILD)/pnr
+PNR_REPORTS ?= $(PNR_DIR)/reports
+PYTHON ?= python3
+KIT ?= $(PDK_ROOT)/sky130A/libs.ref
+LAYPNR ?= laypnr
+POPPY ?= poppy
+
+CHECK_TOOL ?= $(LAYPNR)
+CHECK_TOOL_FLAGS ?=
+CHECK_REPORTS ?= $(BUILD)/reports
+CHECK_WORK ?= $(BUILD)/checks
+CHECK_SDC ?= constraints/func.sdc
+CHECK_SETTINGS ?= flow/settings.tcl
+CHECK_TIGHT := tests/cases/clock_limits_tight.tcl
+
+# The latest stage with a layout, unless CHECK_LAYOUT names one (a DEF, or the views' netlist
+# with its SPEF). The stage's SPEF from the flow serves where it is newer than the layout, and
+# the scripts extract their own otherwise.
+CHECK_STAGES := 5_eco 4_3_fill 3_2_clock_repair 3_1_clock_tree 2_3_detail_place
+CHECK_LAYOUT ?= $(firstword $(wildcard $(CHECK_STAGES:%=$(PNR_DIR)/%.def)))
+CHECK_SPEF ?= $(shell spef=$(basename $(CHECK_LAYOUT)).spef; [ -f "$(CHECK_LAYOUT)" ] && [ -f $$spef ] && \
+  { [ $$spef -nt $(CHECK_LAYOUT) ] || [ "$(suffix $(CHECK_LAYOUT))" = .v ]; } && echo $$spef)
+
+# A netlist given as the layout is simulated as it is. The views' netlist is taken for the
+# final stage once it is newer than the layout, and other stages have one written.
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_NETLIST := $(VIEWS_DIR)/oswego_zcp.v
+SCAN_LAYOUT ?= $(CHECK_LAYOUT)
+SCAN_DERIVED := $(CHECK_WORK)/$(basename $(notdir $(SCAN_LAYOUT))).v
+SCAN_NETLIST ?= $(strip $(if $(filter %.v,$(SCAN_LAYOUT)),$(SCAN_LAYOUT),\
+  $(if $(and $(filter %/5_eco.def,$(SCAN_LAYOUT)),$(shell [ $(VIEWS_NETLIST) -nt $(SCAN_LAYOUT) ] && echo yes)),\
+  $(VIEWS_NETLIST),$(SCAN_DERIVED))))
+SCAN_SEED ?= 1
+
+.PHONY: clock-report crossing-report scan-sim check-fails clock-report-fails crossing-report-fails \
+  scan-sim-fails
+
+# TIMING CHECKS
+# $(1) script, $(2) report name, $(3) verdict prefix, $(4) settings, $(5) report folder, $(6) work
+# folder, $(7) more environment. A run passes only with exit 0 and its PASS line, so a crash
+# or a missing input fails it.
+define timing_check
+test -f "$(CHECK_LAYOUT)" || { echo "$(3): FAIL, no layout (CHECK_LAYOUT=$(CHECK_LAYOUT))"; exit 1; }; \
+  mkdir -p $(5) $(6); \
+  CHECK_LAYOUT=$(CHECK_LAYOUT) CHECK_SDC=$(CHECK_SDC) CHECK_SPEF="$(CHECK_SPEF)" CHECK_SETTINGS="$(4)" \
+  CHECK_REPORT=$(5)/$(2).txt CHECK_EXTRACTED=$(6)/$(2).spef $(7) \
+  $(CHECK_TOOL) $(CHECK_TOOL_FLAGS) -exit $(1) > $(6)/$(2).log 2>&1; \
+  status=$$?; \
+  if grep -q '^$(3) of ' $(6)/$(2).log; then sed -n '/^$(3) of /,$$p' $(6)/$(2).log; \
+  else tail -20 $(6)/$(2).log; fi; \
+  if [ $$status -ne 0 ] || ! grep -q '^$(3): PASS' $(6)/$(2).log; then \
+    echo "$(3): failed, log in $(6)/$(2).log"; exit 1; fi
+endef
+
+clock-report:
+	@$(call timing_check,scripts/clock_report.tcl,clock_report,clock report,$(CHECK_SETTINGS),$(CHECK_REPORTS),$(CHECK_WORK),)
+
+crossing-report:
+	@$(call timing_check,scripts/crossing_report.tcl,crossing_report,crossing report,$(CHECK_SETTINGS),$(CHECK_REPORTS),$(CHECK_WORK),CHECK_TABLE=$(CHECK_REPORTS)/crossings.tsv)
+
+# SCAN SHIFT
+# No layout or netlist of the flow is a prerequisite here, because make would then run the
+# flow to bring it up to date. The netlist is written from the layout when it is older.
+define scan_netlist
+if [ "$(SCAN_NETLIST)" = "$(SCAN_DERIVED)" ] && { [ ! -f "$(SCAN_DERIVED)" ] || [ "$(SCAN_LAYOUT)" -nt "$(SCAN_DERIVED)" ]; }; then \
+    test -f "$(SCAN_LAYOUT)" || { echo "scan sim: FAIL, no layout (SCAN_LAYOUT=$(SCAN_LAYOUT))"; exit 1; }; \
+    mkdir -p $(CHECK_WORK); \
+    echo "scan sim: writing $(SCAN_DERIVED) from $(SCAN_LAYOUT)"; \
+    SCAN_LAYOUT=$(SCAN_LAYOUT) SCAN_NETLIST=$(SCAN_DERIVED).new $(LAYPNR) -exit tests/scan/write_netlist.tcl \
+      > $(CHECK_WORK)/write_netlist.log 2>&1 || { tail -20 $(CHECK_WORK)/write_netlist.log; exit 1; }; \
+    mv $(SCAN_DERIVED).new $(SCAN_DERIVED); \
+  fi
+endef
+
+SCAN_LEFS := $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+  $(KIT)/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+  $(KIT)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+SCAN_MODELS := -v $(KIT)/sky130_fd_sc_hd/verilog/primitives.v -v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+  tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
+SCAN_EXPECT = $(if $(wildcard $(PNR_REPORTS)/scan_chains.txt),--expect $(PNR_REPORTS)/scan_chains.txt)
+
+# $(1) netlist, $(2) report folder, $(3) work folder. The trace gives each chain's length, and
+# the simulation must see the pattern at scan_out after exactly that many clocks.
+define scan_check
+test -f "$(1)" || { echo "scan sim: FAIL, no netlist $(1)"; exit 1; }; \
+  mkdir -p $(2) $(3); \
+  $(PYTHON) scripts/scan_chains_trace.py $(1) $(foreach lef,$(SCAN_LEFS),--lef $(lef)) $(SCAN_EXPECT) \
+    --hex $(3)/scan_chains.hex --report $(2)/scan_chains.tsv > $(3)/scan_trace.log 2>&1; \
+  status=$$?; cat $(3)/scan_trace.log; [ $$status -eq 0 ] || exit 1; \
+  $(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY= -nospecify --threads 4 $(SCAN_MODELS) $(1) tests/scan/zcp_scan_tb.sv \
+    --top zcp_scan_tb +chains=$(3)/scan_chains.hex +seed=$(SCAN_SEED) > $(3)/scan_sim.log 2>&1; \
+  status=$$?; grep -E '^(scan sim|SCAN|ERROR)' $(3)/scan_sim.log; \
+  if [ $$status -ne 0 ] || ! grep -q '^SCAN PASS' $(3)/scan_sim.log; then \
+    echo "scan sim: failed, log in $(3)/scan_sim.log"; exit 1; fi
+endef
+
+scan-sim:
+	@$(scan_netlist)
+	@echo "scan sim of $(SCAN_NETLIST)"
+	@$(call scan_check,$(SCAN_NETLIST),$(CHECK_REPORTS),$(CHECK_WORK))
+
+# CHECKS ON BAD INPUTS
+# Each check must refuse its bad input. The clock and crossing reports get limits that no
+# tree meets. The scan check gets the netlist with one flop's scan enable tied low, which
+# only the simulation can see, and with one flop's scan input tied low, which cuts a chain.
+CHECK_FAILS := $(CHECK_WORK)/fails
+
+clock-report-fails:
+	@mkdir -p $(CHECK_FAILS)
+	@if ( $(call timing_check,scripts/clock_report.tcl,clock_report,clock report,$(CHECK_SETTINGS) $(CHECK_TIGHT),$(CHECK_FAILS),$(CHECK_FAILS),) ) \
+	  > $(CHECK_FAILS)/clock_report.out 2>&1; then \
+	  cat $(CHECK_FAILS)/clock_report.out; echo "clock-report passed with $(CHECK_TIGHT)"; exit 1; fi
+	@test $$(grep -c '^clk.* FAIL .*skew' $(CHECK_FAILS)/clock_report.out) -eq 3 || \
+	  { cat $(CHECK_FAILS)/clock_report.out; echo "clock-report failed, but not on the skew of all three clocks"; exit 1; }
+	@grep '^clk.* FAIL\|^clock report: FAIL' $(CHECK_FAILS)/clock_report.out
+	@echo "clock-report refused $(CHECK_TIGHT) as it should"
+
+crossing-report-fails:
+	@mkdir -p $(CHECK_FAILS)
+	@if ( $(call timing_check,scripts/crossing_report.tcl,crossing_report,crossing report,$(CHECK_SETTINGS) $(CHECK_TIGHT),$(CHECK_FAILS),$(CHECK_FAILS),CHECK_TABLE=$(CHECK_FAILS)/crossings.tsv) ) \
+	  > $(CHECK_FAILS)/crossing_report.out 2>&1; then \
+	  cat $(CHECK_FAILS)/crossing_report.out; echo "crossing-report passed with $(CHECK_TIGHT)"; exit 1; fi
+	@grep -q '^crossing report: FAIL, pairs over' $(CHECK_FAILS)/crossing_report.out || \
+	  { cat $(CHECK_FAILS)/crossing_report.out; echo "crossing-report failed, but not on its pairs"; exit 1; }
+	@grep '^crossing report: FAIL' $(CHECK_FAILS)/crossing_report.out
+	@echo "crossing-report refused $(CHECK_TIGHT) as it should"
+
+scan-sim-fails:
+	@$(scan_netlist)
+	@mkdir -p $(CHECK_FAILS)
+	@$(PYTHON) tests/cases/scan_chain_break.py --pin SCE $(SCAN_NETLIST) $(CHECK_FAILS)/scan_enable_cut.v
+	@if ( $(call scan_check,$(CHECK_FAILS)/scan_enable_cut.v,$(CHECK_FAILS),$(CHECK_FAILS)) ) > $(CHECK_FAILS)/scan_sim.out 2>&1; then \
+	  cat $(CHECK_FAILS)/scan_sim.out; echo "scan-sim passed a netlist with a flop out of shift"; exit 1; fi
+	@grep -q '^ERROR.*SCAN FAIL' $(CHECK_FAILS)/scan_sim.out || \
+	  { cat $(CHECK_FAILS)/scan_sim.out; echo "scan-sim failed, but not in the simulation"; exit 1; }
+	@grep 'SCAN FAIL\|errors *[1-9]' $(CHECK_FAILS)/scan_sim.out
+	@$(PYTHON) tests/cases/scan_chain_break.py --pin SCD $(SCAN_NETLIST) $(CHECK_FAILS)/scan_chain_cut.v
+	@if ( $(call scan_check,$(CHECK_FAILS)/scan_chain_cut.v,$(CHECK_FAILS),$(CHECK_FAILS)) ) > $(CHECK_FAILS)/scan_trace.out 2>&1; then \
+	  cat $(CHECK_FAILS)/scan_trace.out; echo "scan-sim passed a netlist with a cut chain"; exit 1; fi
+	@grep '^scan trace: FAIL' $(CHECK_FAILS)/scan_trace.out || \
+	  { cat $(CHECK_FAILS)/scan_trace.out; echo "scan-sim failed, but not in the trace"; exit 1; }
+	@echo "scan-sim refused both broken netlists as it should"
+
+check-fails: clock-report-fails crossing-report-fails scan-sim-fails
