@@ -138,7 +138,7 @@ Clocks
 
 ``clk_h`` and ``clk_q`` are made inside the block from ``clk`` and leave it as
 ``clk_h_out`` and ``clk_q_out``. After ``por_n`` is released, the first rising
-edge of ``clk_h`` and of ``clk_q`` comes with the second rising edge of ``clk``,
+edge of ``clk_h`` and of ``clk_q`` comes with the fourth rising edge of ``clk``,
 and ``clk_q`` then rises with every other rising edge of ``clk_h``. Every
 ``clk_h`` rising edge is also a ``clk`` rising edge. The AXI ports are
 sampled on ``clk_h_out`` and the event port on ``clk_q_out``.
@@ -497,8 +497,9 @@ An access in the first cycle after a reset ends is accepted normally.
 Rate
 ----
 
-With NUM_LANES lanes, the block accepts one beat per clk cycle for payloads of
-1,024 / NUM_LANES bytes and up, when PAYLOAD_SIZE, L, STRIDE, BUFFER_BASE and
+The block has NUM_LANES = 3 placement lanes. With N lanes it accepts one beat
+per clk cycle for payloads of 1,024 / N bytes and up (342 bytes with three
+lanes, so 352 bytes is the smallest aligned payload at the full rate), when PAYLOAD_SIZE, L, STRIDE, BUFFER_BASE and
 CHUNK_BASE are all multiples of 32 bytes and the host answers reads within
 1 us. For other geometries the rate is lower and is stated in the README with
 the run that measured it.

@@ -488,7 +488,7 @@ module zcp_parser
       decide_context = hit_context;
     end else begin
       decide_op = OP_DROP;
-      decide_context = class_early ? NO_CONTEXT : hit_context;
+      decide_context = (class_early || class_ended) ? NO_CONTEXT : hit_context;
     end
   end
 
