@@ -335,8 +335,8 @@ Page-table reads use the read master: one beat (``arlen`` 0, ``arsize`` 3,
 ``arburst`` INCR), at most eight outstanding, ``arid`` 0 to 7, each ID used by
 one read at a time. Read data is accepted in any order. A miss reads its page
 and the next one. The first use of a page that was read ahead reads the page
-after it. When STRIDE is 4 KB or more, a miss also reads the page at the
-missing address plus STRIDE. A read is not issued for a page already present
+after it. When STRIDE is 4 KB or more, a miss and the first use of a page read
+ahead also read the page at that address plus STRIDE. A read is not issued for a page already present
 or in flight. The host read latency assumed for the rate is 1 us.
 
 Write master
@@ -403,7 +403,7 @@ Events
      - 27 stream, 26:25 context, 24:12 first packet ID, 11:0 run length
    * - 4
      - DROP
-     - 27 stream, 26:25 context (3 when none), 24:21 reason, 12:0 packet ID (low 13 bits)
+     - 27 stream, 26:25 context (3 when the packet matches no live context), 24:21 reason, 12:0 packet ID (low 13 bits; for HOST_RESET the count of packets dropped)
    * - 7
      - LOST
      - 15:0 events lost since the last LOST
@@ -497,9 +497,10 @@ An access in the first cycle after a reset ends is accepted normally.
 Rate
 ----
 
-The block has NUM_LANES = 3 placement lanes. With N lanes it accepts one beat
-per clk cycle for payloads of 1,024 / N bytes and up (342 bytes with three
-lanes, so 352 bytes is the smallest aligned payload at the full rate), when PAYLOAD_SIZE, L, STRIDE, BUFFER_BASE and
-CHUNK_BASE are all multiples of 32 bytes and the host answers reads within
-1 us. For other geometries the rate is lower and is stated in the README with
+The block has NUM_LANES = 2 placement lanes. With N lanes it accepts one beat
+per clk cycle for payloads of 1,024 / N bytes and up (512 bytes with two
+lanes), when PAYLOAD_SIZE, L, STRIDE, BUFFER_BASE and
+CHUNK_BASE are all multiples of 32 bytes, the chunk region starts in the
+image's last page or the page after it (so that read-ahead reaches it), and
+the host answers reads within 1 us. For other geometries the rate is lower and is stated in the README with
 the run that measured it.

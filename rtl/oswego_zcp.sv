@@ -1,6 +1,6 @@
 // GVSP zero-copy placement engine for one camera port.
 module oswego_zcp #(
-  parameter int NUM_LANES = 3
+  parameter int NUM_LANES = 2
 ) (
   input  logic         clk,
   input  logic         por_n,
