@@ -63,7 +63,21 @@ module zcp_clock_reset (
 
   assign h_tick = test_mode || !phase_h;
   assign q_tick = test_mode || (!phase_h && !phase_q);
-  assign hq_tick = test_mode || !phase_q;
+
+  // The clk_h phase flag lives on clk_h itself. A clk copy would change on the
+  // very edges that clk_h logic samples it, and simulation would see the new
+  // value there.
+  logic phase_hq;
+
+  always_ff @(posedge clk_h or negedge div_rst_n) begin
+    if (!div_rst_n) begin
+      phase_hq <= 1'b0;
+    end else begin
+      phase_hq <= !phase_hq;
+    end
+  end
+
+  assign hq_tick = test_mode || !phase_hq;
 
   // CLOCK MUXES
   zcp_clock_mux u_clk_h_mux (
