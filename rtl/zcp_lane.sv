@@ -848,10 +848,20 @@ module zcp_lane (
   assign cm_addr = {cm_ppn, cm_word};
   assign cm_ctx = {stream_q, ctx_q};
 
+  // The write master strobes a one-word burst with the last mask alone, so
+  // both masks hold the first and the last offset for such a burst.
+  logic [31:0] from_first;
+  logic [31:0] to_last;
+  logic        cm_single;
+
+  assign cm_single = (cm_len == '0);
+
   always_comb begin
     for (int lane = 0; lane < 32; lane++) begin
-      cm_first_mask[lane] = (5'(lane) >= cm_first_offset);
-      cm_last_mask[lane] = (5'(lane) <= cm_last_offset);
+      from_first[lane] = (5'(lane) >= cm_first_offset);
+      to_last[lane] = (5'(lane) <= cm_last_offset);
+      cm_first_mask[lane] = from_first[lane] && (to_last[lane] || !cm_single);
+      cm_last_mask[lane] = to_last[lane] && (from_first[lane] || !cm_single);
     end
   end
 

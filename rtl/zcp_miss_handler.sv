@@ -140,15 +140,17 @@ module zcp_miss_handler #(
 
   // PROBE CANDIDATES
   // A demand miss probes the next page and, for strides of 4 KB or more, the
-  // page one stride on. The first use of a prefetched page probes its next
-  // page. A probe that found no free entry is queued again.
+  // page one stride on. The first use of a prefetched page probes the same
+  // two pages from it. A probe that found no free entry is queued again.
   logic [11:0] stride_pages;
   logic [11:0] stride_pages_0;
   logic [11:0] stride_pages_1;
   logic [23:0] unused_stride;
   logic [19:0] used_next;
   logic [19:0] miss_next;
-  logic [19:0] miss_far;
+  logic        far_stream;
+  logic [18:0] far_vpn;
+  logic [19:0] far_page;
   logic        probe_push [3];
   logic        probe_push_stream [3];
   logic [18:0] probe_push_vpn [3];
@@ -165,11 +167,15 @@ module zcp_miss_handler #(
     end
   end
 
-  assign stride_pages = miss_stream ? stride_pages_1 : stride_pages_0;
+  // A first use and a miss never come in the same cycle, so they share the
+  // stride candidate.
+  assign far_stream = used_valid ? used_stream : miss_stream;
+  assign far_vpn = used_valid ? used_vpn : miss_vpn;
+  assign stride_pages = far_stream ? stride_pages_1 : stride_pages_0;
   assign unused_stride = {cfg_stride[35:24], cfg_stride[11:0]};
   assign used_next = {1'b0, used_vpn} + 20'd1;
   assign miss_next = {1'b0, miss_vpn} + 20'd1;
-  assign miss_far = {1'b0, miss_vpn} + {8'd0, stride_pages};
+  assign far_page = {1'b0, far_vpn} + {8'd0, stride_pages};
 
   always_comb begin
     probe_push[0] = used_valid && !used_next[19];
@@ -178,9 +184,9 @@ module zcp_miss_handler #(
     probe_push[1] = (miss_lane_op && !no_room && !miss_next[19]) || (miss_valid && miss_probe && no_room);
     probe_push_stream[1] = miss_stream;
     probe_push_vpn[1] = miss_probe ? miss_vpn : miss_next[18:0];
-    probe_push[2] = miss_lane_op && !no_room && (stride_pages > 12'd1) && !miss_far[19];
-    probe_push_stream[2] = miss_stream;
-    probe_push_vpn[2] = miss_far[18:0];
+    probe_push[2] = ((miss_lane_op && !no_room) || used_valid) && (stride_pages > 12'd1) && !far_page[19];
+    probe_push_stream[2] = far_stream;
+    probe_push_vpn[2] = far_page[18:0];
   end
 
   // Candidates are registered before they are queued, to keep the page
