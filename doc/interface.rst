@@ -469,7 +469,10 @@ Resets
 ------
 
 Each domain's reset is synchronized in that domain and lasts at least two
-clk_q periods. A port whose domain is in reset accepts nothing:
+clk_q periods. A local reset pin is sampled by a two-flop synchronizer, so the
+domain enters reset on the third edge of its clock after the pin falls, and a
+transfer taken before then is lost with the domain's state. The partner on
+that port is reset by the same pin and must offer nothing while it is low. A port whose domain is in reset accepts nothing:
 ``s_axis_tready``, ``m_axi_rd_rready``, ``m_axi_wr_bready`` and every valid of
 that domain stay low.
 
