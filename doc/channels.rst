@@ -138,7 +138,7 @@ Parser to hole map (clk to clk_h)
    * - RETIRE
      - Context ``pk_ctx`` is retired. It raises FRAME_DONE incomplete once no packet of it is in a lane and its writes are acknowledged, unless it completed first
    * - CHECK
-     - Payload packet ``pk_pid`` of ``pk_ctx`` went to lane ``pk_lane``. The hole map answers on ``chk_valid[pk_lane]`` with ``chk_dup``
+     - Payload packet ``pk_pid`` of ``pk_ctx`` went to lane ``pk_lane``. The hole map answers on ``chk_valid[pk_lane]`` with ``chk_dup``. A CHECK of a context that is not live is answered with ``chk_dup`` = 1
    * - MARK
      - A good leader or trailer: set bit ``pk_pid`` of ``pk_ctx``
    * - DROP
@@ -201,6 +201,7 @@ While ``rst_n`` is low, staging frees every slot owned by a lane.
 Lanes to write master (clk to clk_h)
 ------------------------------------
 
+A lane commits no burst of a packet before its ``chk_valid`` answer.
 ``cm_valid[i]``/``cm_ready[i]`` with ``cm_slot``, ``cm_len`` (beats minus
 one), ``cm_addr`` (physical address bits 63:5), ``cm_first_mask`` and
 ``cm_last_mask`` (byte strobes of the first and last beat; for one beat they

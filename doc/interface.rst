@@ -371,11 +371,12 @@ burst of it has been committed to the write master. Leader and trailer bits
 are set when their last beat arrives without the bad flag. A leader or
 trailer with the bad flag is dropped with reason BAD_FLAG.
 
-A context completes when all bits from 0 to count + 1 are set and every burst
-it committed has its B response. It then raises FRAME_DONE (with the failed
+A context completes when all bits from 0 to count + 1 are set, no packet of
+it is in a lane, and every burst it committed has its B response. It then raises FRAME_DONE (with the failed
 flag if any B response was an error) and is no longer live. A retired context
 raises FRAME_DONE with the incomplete flag once its lanes are empty and its
-last B response has arrived, unless it has completed. Packets of a retired or
+last B response has arrived, unless it has completed. A retired context
+counts as complete only if all its bits were set when it was retired. Packets of a retired or
 completed block are dropped with NO_CONTEXT.
 
 The resend timer of a live context restarts at every packet of the frame.
