@@ -220,7 +220,9 @@ module zcp_hole_map
     end
   end
 
-  assign scan_grant = scan_request && (request == '0);
+  // A scan read also waits for a parser entry, because a retire that waits
+  // for its context in the pipeline would otherwise stall behind the scan.
+  assign scan_grant = scan_request && (request == '0) && (pk_fill == 2'd0);
   assign pk_pop = grant[0];
   assign hs_pop = grant[NUM_REQ-1:1];
 
@@ -702,32 +704,66 @@ module zcp_hole_map
   end
 
   // HOLE SCAN
+  // Words are read in order into a small buffer, turned into a vector of run
+  // edges when the walker loads them, and the walker takes one edge a cycle.
+  // Runs pass through two registers on their way to the event queue, one for
+  // the length and one for the split at 4,095.
+  // A word holds its place for five cycles from the read to the walker, so
+  // six places keep the reads back to back.
+  localparam int SCAN_DEPTH = 6;
+
   logic        scan_clk;
   logic        scan_busy;
-  logic        scan_reading;
-  logic        scan_have;
   logic        scan_gen;
   logic [12:0] scan_last;
-  logic [8:0]  scan_word_index;
-  logic [4:0]  scan_bit;
-  logic [31:0] scan_data;
-  logic        run_open;
-  logic [12:0] run_start;
-  logic [11:0] run_length;
+  logic [13:0] scan_end;                // first ID past the frame
+  logic [7:0]  scan_read_word;
+  logic        scan_read_all;
+  logic [2:0]  scan_used;               // words read and not yet walked
   logic        scan_in_flight;
   logic        scan_any;
   logic [2:0]  scan_pick;
   logic        scan_begin;
   logic        scan_abort;
-  logic [13:0] scan_pid;
-  logic        scan_at_end;
-  logic        scan_missing;
-  logic        scan_skip;
-  logic        run_full;
+  logic        scan_done;
+  logic        scan_word_in;
+  logic        scan_word_valid;
+  logic [31:0] scan_word;
+
+  logic [31:0] buffer_word [SCAN_DEPTH];
+  logic [2:0]  buffer_write;
+  logic [2:0]  buffer_read;
+  logic [2:0]  buffer_count;
+
+  logic [32:0] walk_edges;              // bit 32 closes a run at the end of the frame
+  logic [7:0]  walk_index;
+  logic [7:0]  walk_next;
+  logic        walk_carry;
+  logic        walk_final;
+  logic        walk_empty;              // no edges left in walk_edges
+  logic        walk_pop;
+  logic        walk_take;
+  logic [32:0] walk_below;
+  logic [5:0]  edge_position;
+  logic [13:0] edge_pid;
+  logic        load_last;
+  logic [31:0] load_missing;
+  logic [32:0] load_edges;
+
+  logic        run_open;
+  logic [12:0] run_first;
+  logic        end_valid;
+  logic [12:0] end_first;
+  logic [13:0] end_pid;
+  logic [13:0] end_length;
+  logic        end_move;
+  logic        emit_valid;
+  logic [12:0] emit_first;
+  logic [13:0] emit_length;
+  logic        emit_long;
+  logic        emit_free;
   logic        emit_request;
   logic        emit_grant;
-  logic        scan_hold;
-  logic        scan_word_in;
   logic [31:0] emit_data;
 
   assign scan_in_flight = (a_valid && (a_kind == K_SCAN)) || (b_valid && (b_kind == K_SCAN))
@@ -760,32 +796,53 @@ module zcp_hole_map
     .gclk    (scan_clk)
   );
 
-  assign scan_word_addr = scan_word_index[7:0];
   assign scan_abort = !live[scan_ctx] || (generation[scan_ctx] != scan_gen);
-  assign scan_pid = {scan_word_index, scan_bit};
-  assign scan_at_end = scan_have ? (scan_pid > {1'b0, scan_last}) : ({scan_word_index, 5'd0} > {1'b0, scan_last});
-  assign scan_missing = !scan_data[scan_bit];
-  assign scan_skip = (scan_bit == 5'd0) && !run_open && (&scan_data)
-                  && ({scan_word_index, 5'd31} <= {1'b0, scan_last});
-  assign run_full = (run_length == 12'hfff);
-  assign scan_request = scan_busy && !scan_abort && !scan_have && !scan_reading && !scan_at_end;
+  assign scan_end = {1'b0, scan_last} + 14'd1;
   assign scan_word_in = c_valid && (c_kind == K_SCAN);
 
-  // A run is sent when it ends, at the end of the range, or at its longest.
+  // READS
+  assign scan_word_addr = scan_read_word;
+  assign scan_request = scan_busy && !scan_abort && !scan_read_all && (scan_used != 3'(SCAN_DEPTH));
+
+  // LOAD
+  assign walk_pop = scan_busy && walk_empty && (buffer_count != 3'd0);
+  assign load_last = (walk_next == scan_last[12:5]);
+
   always_comb begin
-    emit_request = 1'b0;
-    if (scan_busy && !scan_abort && run_open) begin
-      if (scan_at_end) begin
-        emit_request = 1'b1;
-      end else if (scan_have && (!scan_missing || run_full)) begin
-        emit_request = 1'b1;
+    for (int b = 0; b < 32; b++) begin
+      load_missing[b] = !buffer_word[buffer_read][b] && (!load_last || (5'(b) <= scan_last[4:0]));
+    end
+    load_edges = {load_last && load_missing[31], load_missing ^ {load_missing[30:0], walk_carry}};
+  end
+
+  // LOWEST EDGE
+  always_comb begin
+    walk_below = walk_edges << 1;
+    for (int step = 1; step < 32; step = step * 2) begin
+      walk_below = walk_below | (walk_below << step);
+    end
+  end
+
+  always_comb begin
+    edge_position = '0;
+    for (int b = 0; b < 33; b++) begin
+      if (walk_edges[b] && !walk_below[b]) begin
+        edge_position = edge_position | 6'(b);
       end
     end
   end
 
+  assign edge_pid = edge_position[5] ? scan_end : {1'b0, walk_index, edge_position[4:0]};
+  assign walk_take = !walk_empty && (!run_open || !end_valid || end_move);
+
+  // RUN OUTPUT
+  assign end_length = end_pid - {1'b0, end_first};
+  assign emit_free = !emit_valid || (emit_grant && !emit_long);
+  assign end_move = end_valid && emit_free;
+  assign scan_done = walk_final && walk_empty && !end_valid && !emit_valid;
+  assign emit_request = scan_busy && !scan_abort && emit_valid;
   assign emit_grant = emit_request && !event_wanted && !done_request && !ev_full;
-  assign scan_hold = emit_request && !emit_grant;
-  assign emit_data = {EVT_RESEND, scan_ctx, run_start, run_length};
+  assign emit_data = {EVT_RESEND, scan_ctx, emit_first, emit_long ? 12'hfff : emit_length[11:0]};
 
   always_ff @(posedge scan_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -793,57 +850,115 @@ module zcp_hole_map
       scan_ctx <= '0;
       scan_gen <= 1'b0;
       scan_last <= '0;
-      scan_word_index <= '0;
-      scan_bit <= '0;
-      scan_reading <= 1'b0;
-      scan_have <= 1'b0;
-      scan_data <= '0;
+      scan_read_word <= '0;
+      scan_read_all <= 1'b0;
+      scan_used <= '0;
+      scan_word_valid <= 1'b0;
+      buffer_write <= '0;
+      buffer_read <= '0;
+      buffer_count <= '0;
+      walk_edges <= '0;
+      walk_empty <= 1'b1;
+      walk_index <= '0;
+      walk_next <= '0;
+      walk_carry <= 1'b0;
+      walk_final <= 1'b0;
       run_open <= 1'b0;
-      run_start <= '0;
-      run_length <= '0;
+      run_first <= '0;
+      end_valid <= 1'b0;
+      end_first <= '0;
+      end_pid <= '0;
+      emit_valid <= 1'b0;
+      emit_first <= '0;
+      emit_length <= '0;
+      emit_long <= 1'b0;
     end else if (!scan_busy) begin
       scan_busy <= 1'b1;
       scan_ctx <= scan_pick;
       scan_gen <= generation[scan_pick];
       scan_last <= last_pid[scan_pick];
-      scan_word_index <= '0;
-      scan_bit <= '0;
-      scan_reading <= 1'b0;
-      scan_have <= 1'b0;
+      scan_read_word <= '0;
+      scan_read_all <= 1'b0;
+      scan_used <= '0;
+      scan_word_valid <= 1'b0;
+      buffer_write <= '0;
+      buffer_read <= '0;
+      buffer_count <= '0;
+      walk_edges <= '0;
+      walk_empty <= 1'b1;
+      walk_next <= '0;
+      walk_carry <= 1'b0;
+      walk_final <= 1'b0;
       run_open <= 1'b0;
-    end else if (scan_abort) begin
+      end_valid <= 1'b0;
+      emit_valid <= 1'b0;
+    end else if (scan_abort || scan_done) begin
       scan_busy <= 1'b0;
-    end else if (!scan_hold) begin
-      if (scan_at_end) begin
-        scan_busy <= 1'b0;
-      end else if (!scan_have) begin
-        if (scan_grant) begin
-          scan_reading <= 1'b1;
-        end
-        if (scan_word_in) begin
-          scan_reading <= 1'b0;
-          scan_have <= 1'b1;
-          scan_data <= merged;
-        end
-      end else if (scan_skip) begin
-        scan_word_index <= scan_word_index + 9'd1;
-        scan_have <= 1'b0;
-      end else begin
-        if (scan_missing) begin
-          if (!run_open || run_full) begin
-            run_start <= scan_pid[12:0];
-            run_length <= 12'd1;
-          end else begin
-            run_length <= run_length + 12'd1;
-          end
-        end
-        run_open <= scan_missing;
-        scan_bit <= scan_bit + 5'd1;
-        if (scan_bit == 5'd31) begin
-          scan_word_index <= scan_word_index + 9'd1;
-          scan_have <= 1'b0;
+    end else begin
+      if (scan_grant) begin
+        scan_read_word <= scan_read_word + 8'd1;
+        scan_read_all <= (scan_read_word == scan_last[12:5]);
+      end
+      scan_used <= scan_used + 3'(scan_grant) - 3'(walk_pop);
+
+      scan_word_valid <= scan_word_in;
+      if (scan_word_valid) begin
+        buffer_write <= (buffer_write == 3'(SCAN_DEPTH - 1)) ? '0 : buffer_write + 3'd1;
+      end
+      if (walk_pop) begin
+        buffer_read <= (buffer_read == 3'(SCAN_DEPTH - 1)) ? '0 : buffer_read + 3'd1;
+      end
+      buffer_count <= buffer_count + 3'(scan_word_valid) - 3'(walk_pop);
+
+      // Edges alternate between the start and the end of a run. The empty flag
+      // is kept in a flop because the zero test of the edges is slow.
+      if (walk_pop) begin
+        walk_edges <= load_edges;
+        walk_empty <= (load_edges == '0);
+        walk_index <= walk_next;
+        walk_next <= walk_next + 8'd1;
+        walk_carry <= load_missing[31];
+        walk_final <= load_last;
+      end else if (walk_take) begin
+        walk_edges <= walk_edges & walk_below;
+        walk_empty <= ((walk_edges & walk_below) == '0);
+        run_open <= !run_open;
+        if (!run_open) begin
+          run_first <= edge_pid[12:0];
         end
       end
+
+      if (walk_take && run_open) begin
+        end_valid <= 1'b1;
+        end_first <= run_first;
+        end_pid <= edge_pid;
+      end else if (end_move) begin
+        end_valid <= 1'b0;
+      end
+
+      if (end_move) begin
+        emit_valid <= 1'b1;
+        emit_first <= end_first;
+        emit_length <= end_length;
+        emit_long <= (end_length > 14'd4095);
+      end else if (emit_grant && emit_long) begin
+        emit_first <= emit_first + 13'd4095;
+        emit_length <= emit_length - 14'd4095;
+        emit_long <= (emit_length > 14'd8190);
+      end else if (emit_grant) begin
+        emit_valid <= 1'b0;
+      end
+    end
+  end
+
+  // The word is taken into one register first to keep the load on the merge
+  // path as it was.
+  always_ff @(posedge scan_clk) begin
+    if (scan_busy && scan_word_in) begin
+      scan_word <= merged;
+    end
+    if (scan_busy && scan_word_valid) begin
+      buffer_word[buffer_write] <= scan_word;
     end
   end
 
