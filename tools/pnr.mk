@@ -5,20 +5,25 @@ LAYPNR ?= laypnr
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
-LAYOUT_ENV = RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR_REPORTS) THREADS=$(THREADS) \
+# laypnr's tree builder spends skew on data paths unless -max_skew bounds it. At 0 it
+# builds none on purpose, and later timing repair leaves the trees alone.
+CTS_TOOL_OPTIONS ?= -max_skew 0
+
+LAYOUT_ENV = CTS_TOOL_OPTIONS="$(CTS_TOOL_OPTIONS)" RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR_REPORTS) THREADS=$(THREADS) \
   NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
   MACRO_LEFS="$(MACRO_LEFS)" MACRO_LIBS="$(MACRO_LIBS)" \
   FLOORPLAN_PLAN=$(PNR_DIR)/floorplan_plan.tcl SCAN_CHAINS=$(PNR_DIR)/scan_chains.tcl \
   VIEWS_DIR=$(VIEWS_DIR)
 
-# One step: the script's log goes to logs/, its wall time to logs/times.txt.
+# One step: the script's log goes to logs/, its wall time to logs/times.txt. A second
+# argument gives the step more environment and a third names its log.
 define layout_step
-	@echo "layout: $(1)"
+	@echo "layout: $(1)$(3)"
 	@start=$$(date +%s); \
-	if ! $(LAYOUT_ENV) $(LAYPNR) -exit flow/$(1).tcl > $(PNR_LOGS)/$(1).log 2>&1; then \
-	  tail -30 $(PNR_LOGS)/$(1).log; exit 1; fi; \
-	grep -q '^\[ERROR' $(PNR_LOGS)/$(1).log && { grep '^\[ERROR' $(PNR_LOGS)/$(1).log; exit 1; }; \
-	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(PNR_LOGS)/times.txt
+	if ! $(2) $(LAYOUT_ENV) $(LAYPNR) -exit flow/$(1).tcl > $(PNR_LOGS)/$(1)$(3).log 2>&1; then \
+	  tail -30 $(PNR_LOGS)/$(1)$(3).log; exit 1; fi; \
+	grep -q '^\[ERROR' $(PNR_LOGS)/$(1)$(3).log && { grep '^\[ERROR' $(PNR_LOGS)/$(1)$(3).log; exit 1; }; \
+	echo "$(1)$(3) $$(( $$(date +%s) - start )) s" | tee -a $(PNR_LOGS)/times.txt
 endef
 
 # SRAM VIEWS
@@ -59,24 +64,35 @@ $(PNR_DIR)/4_3_fill.def: $(PNR_STAMPS)/route.sha | $(PNR_LOGS) $(PNR_REPORTS)
 $(PNR_DIR)/5_eco.def: $(PNR_STAMPS)/eco.sha | $(PNR_LOGS) $(PNR_REPORTS)
 	$(call layout_step,eco)
 
+$(PNR_DIR)/final.def: $(PNR_DIR)/5_eco.def
+	cp $< $@
+
 # VIEWS
+# A session for each corner; the slow one also writes the netlist, SPEF, SDC and LEF.
 $(VIEWS_DIR)/$(DESIGN).lef: $(PNR_STAMPS)/views.sha | $(PNR_LOGS) $(VIEWS_DIR)
-	$(call layout_step,views)
+	$(call layout_step,views,VIEW_CORNER=slow,_slow)
+	$(call layout_step,views,VIEW_CORNER=fast,_fast)
 
 # GDS
+# KLayout takes relative LEF paths from the DEF's folder, so every path is absolute.
 $(PNR_DIR)/6_final.gds: $(PNR_STAMPS)/gds.sha
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r scripts/def_to_gds.py \
-	  -rd def_path=$(PNR_DIR)/5_eco.def -rd out=$@ -rd tech_lef=$(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
-	  -rd lefs="$(KIT_CELL_LEF) $(MACRO_LEFS)" \
+	  -rd def_path=$(abspath $(PNR_DIR)/5_eco.def) -rd out=$(abspath $@) \
+	  -rd tech_lef=$(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+	  -rd lefs="$(abspath $(KIT_CELL_LEF) $(MACRO_LEFS))" \
 	  -rd gds="$(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(foreach m,$(SRAMS),$(KIT)/sky130_sram_macros/gds/$(m).gds)" \
 	  -rd layers=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt > $(PNR_LOGS)/gds.log 2>&1
+	@tail -2 $(PNR_LOGS)/gds.log
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/6_final.gds
+	cp $< $@
 
 # PICTURES
 PICTURE_ENV = QT_QPA_PLATFORM=offscreen TECH_LEF=$(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
   CELL_LEF=$(KIT_CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)"
 
 $(PICTURES)/placed.png: $(PNR_DIR)/2_3_detail_place.def flow/picture.tcl
-	$(PICTURE_ENV) DEF=$< PNG=$@ $(OPENROAD) -exit -no_init flow/picture.tcl > $(PNR_LOGS)/picture_placed.log 2>&1
+	$(PICTURE_ENV) VIEW=density DEF=$< PNG=$@ $(OPENROAD) -exit -no_init flow/picture.tcl > $(PNR_LOGS)/picture_placed.log 2>&1
 
-$(PICTURES)/routed.png: $(PNR_DIR)/4_3_fill.def flow/picture.tcl
-	$(PICTURE_ENV) DEF=$< PNG=$@ $(OPENROAD) -exit -no_init flow/picture.tcl > $(PNR_LOGS)/picture_routed.log 2>&1
+$(PICTURES)/routed.png: $(PNR_DIR)/final.def flow/picture.tcl
+	$(PICTURE_ENV) VIEW=clock DEF=$< PNG=$@ $(OPENROAD) -exit -no_init flow/picture.tcl > $(PNR_LOGS)/picture_routed.log 2>&1
