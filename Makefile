@@ -36,8 +36,8 @@ floorplan: $(PNR_DIR)/1_3_scan_swap.def
 place: $(PNR_DIR)/2_3_detail_place.def
 cts: $(PNR_DIR)/3_2_clock_repair.def
 route: $(PNR_DIR)/4_3_fill.def
-eco: $(PNR_DIR)/5_eco.def
-gds: $(PNR_DIR)/6_final.gds
+eco: $(PNR_DIR)/final.def
+gds: $(PNR_DIR)/final.gds
 views: $(VIEWS_DIR)/$(DESIGN).lef
 picture: $(PICTURES)/placed.png $(PICTURES)/routed.png
 
@@ -99,3 +99,42 @@ check-floorplan-fails:
 
 clean:
 	rm -rf $(PNR_DIR) $(VIEWS_DIR)
+
+# VERIFICATION AND SIGN-OFF
+-include tools/checks.mk
+-include tools/sim.mk
+
+SIGNOFF_CONFIG := signoff/oswego_zcp.toml
+SIGNOFF_DIR := $(BUILD)/signoff
+SIGNOFF_JOBS ?= 8
+ROUTE_LOG := $(PNR_LOGS)/eco.log
+
+.PHONY: function-check early-check route-check route-check-fails ci signoff model
+
+# Lock, design, bench and mutants need only the sources.
+function-check:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_DIR)/function
+
+early-check: $(PNR_DIR)/2_3_detail_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/early
+
+# Router violations and negative slack of the last stage fail unless signoff/pending lists them.
+route-check: $(PNR_DIR)/5_eco.def
+	$(PYTHON) scripts/check_route.py --log $(ROUTE_LOG) --pending signoff/pending
+
+route-check-fails:
+	@if $(PYTHON) scripts/check_route.py --log tests/cases/route_log_violations.log \
+	  --pending /dev/null > $(BUILD)/route_check_fails.log 2>&1; then \
+	  cat $(BUILD)/route_check_fails.log; echo "route check passed a log with violations"; exit 1; fi
+	@echo "route check refused tests/cases/route_log_violations.log as it should"
+
+ci: function-check synth route route-check eqcheck early-check check-floorplan xcheck \
+  route-check-fails check-floorplan-fails xcheck-fails
+
+signoff: gds views
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/full
+	$(MAKE) clock-report crossing-report scan-sim xcheck check-fails xcheck-fails
+
+model:
+	$(MAKE) -C model

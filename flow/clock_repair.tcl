@@ -2,8 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 # The port budgets follow the built tree, so the SDC is read with the flag set.
 set ::clock_tree_built 1
-load_stage 3_1_clock_tree
-set_propagated_clock [all_clocks]
+load_stage 3_1_clock_tree all
 
 # REPAIR
 estimate_parasitics -placement
@@ -18,9 +17,8 @@ check_placement
 
 # REPORTS
 estimate_parasitics -placement
-report_clock_windows
-report_clock_latency -digits 3 -scenes slow
-report_clock_skew -digits 3 -scenes slow
+report_clock_latency -digits 3 -scenes func_slow
+report_clock_skew -digits 3 -scenes func_slow
 report_tns
 report_wns
 report_worst_slack -min

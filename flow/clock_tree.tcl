@@ -4,137 +4,167 @@ load_stage 2_3_detail_place
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 lassign [clock_root_cells] clock_muxes divider_flops
+set clk_net [$block findNet clk]
 
 # FORWARDED CLOCK PORTS
 # clk_h_out and clk_q_out leave the tree while it is built and are hung on it again
-# afterwards, next to the registers that launch their interfaces' data.
+# afterwards, next to the registers that launch their interfaces' data. The mux nets
+# carry the ports' names, which go back to the ports' own nets at the end.
 foreach port {clk_h_out clk_q_out} {
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
   if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
     $bterm disconnect
+    $net rename ${port}_mux
     $bterm connect [odb::dbNet_create $block ${port}_pin]
   }
 }
 
-# ROOT
-# The clk pin feeds the divider flops and the muxes' test inputs through a buffer of
-# their own at the root, so the divided clocks start early; the clk registers hang on
-# the pin's net.
-set root_box [[lindex $clock_muxes 0] getBBox]
-set root_location [list [expr {double([$root_box xMin]) / $dbu}] [expr {double([$root_box yMin]) / $dbu}]]
-set divider_loads {}
-foreach pin [get_pins -of_objects [get_nets clk] -filter "direction == input"] {
-  set inst [[sta::sta_to_db_pin $pin] getInst]
-  if {$inst in $clock_muxes || $inst in $divider_flops} {
-    lappend divider_loads $pin
+# DIVIDER
+# Each divider flop drives its clock mux alone, and its other loads go behind a buffer:
+# the buffer that placement repair put in front of the mux cost half a nanosecond on
+# both divided clocks.
+foreach mux $clock_muxes {
+  set input [[$mux findITerm A0] getNet]
+  set chain {}
+  set flop {}
+  for {set depth 0} {$depth < 4 && $flop eq {}} {incr depth} {
+    foreach iterm [$input getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {$driver in $divider_flops} {
+        set flop $driver
+      } else {
+        lappend chain $driver
+        set input [[lindex [lmap pin [$driver getITerms] {
+          if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
+          set pin
+        }] 0] getNet]
+      }
+    }
   }
+  set q_net [output_net_of $flop]
+  set others {}
+  foreach buffer $chain {
+    set out [output_net_of $buffer]
+    foreach iterm [$out getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $mux && [$iterm getInst] ni $chain} {
+        lappend others $iterm
+      }
+    }
+  }
+  foreach buffer $chain {
+    set out [output_net_of $buffer]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out
+  }
+  move_loads $others $q_net
+  [$mux findITerm A0] disconnect
+  [$mux findITerm A0] connect $q_net
+  set loads [lmap iterm [$q_net getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] eq $mux} continue
+    get_pins [sink_name $iterm]
+  }]
+  lassign [$flop getLocation] x y
+  insert_buffer -buffer_cell $divider_buffer -load_pins $loads -buffer_name clk_divider_fanout \
+    -net_name clk_divider_fanout_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
-insert_buffer -buffer_cell $cts_root_buffer -load_pins $divider_loads -location $root_location \
-  -buffer_name clk_divider_root -net_name clk_divider
-foreach iterm [[[sta::sta_to_db_pin [lindex $divider_loads 0]] getNet] getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set divider_root [$iterm getInst]
+
+# TRUNK
+# The clk pin lies on the south edge below the clock root. A chain of inverters takes
+# clk up to the root, where the divider, the muxes' test inputs and the clock gates hang
+# on the trunk itself, and a buffer starts the branch of the ungated clk registers.
+# Delay cells go in later below the gates, the register branch and the divided clocks'
+# own roots, never on the trunk, so the divided trees and the clk tree are balanced
+# independently.
+set clock_keepouts [clock_keepout_boxes]
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set pin_y [expr {[$pin_box yMax] / double($dbu) + $row_height}]
+set root_box [[lindex $clock_muxes 0] getBBox]
+set root_x [expr {[$root_box xMin] / double($dbu)}]
+set root_y [expr {[$root_box yMin] / double($dbu) - 2 * $row_height}]
+
+set root_pins {}
+set register_pins {}
+set gate_nets {}
+foreach iterm [$clk_net getITerms] {
+  set inst [$iterm getInst]
+  if {$inst in $clock_muxes || $inst in $divider_flops} {
+    lappend root_pins $iterm
+  } elseif {[string match $clock_gate_pattern [[$inst getMaster] getName]]} {
+    lappend root_pins $iterm
+    lappend gate_nets [[$inst findITerm GCLK] getNet]
+  } else {
+    lappend register_pins $iterm
   }
 }
 
-proc output_net_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
+set length [expr {abs($root_x - $pin_x) + abs($root_y - $pin_y)}]
+set stages [expr {2 * int(ceil($length / (2.0 * $tree_spacing)))}]
+set net $clk_net
+for {set stage 0} {$stage < $stages} {incr stage} {
+  set share [expr {double($stage) / ($stages - 1)}]
+  set net [add_clock_cell $tree_inverter clk_trunk_$stage $net \
+    [expr {$pin_x + ($root_x - $pin_x) * $share}] [expr {$pin_y + ($root_y - $pin_y) * $share}]]
+}
+move_loads $root_pins $net
+set register_net [add_clock_cell $tree_buffer clk_register_root $net $root_x [expr {$root_y - $row_height}]]
+move_loads $register_pins $register_net
+puts "clock tree: trunk of $stages inverters, with [llength $root_pins] divider, mux and gate pins\
+  and the branch of [llength $register_pins] clk registers at the root"
+
+# TAPS
+# The clk_h registers and SRAMs lie round the SRAM column, along the west edge and at
+# the hole map. A tree grown from the mux by the builder winds round the macros, so the
+# sinks are cut into compact groups, straight lines of inverters reach a tap in each,
+# and the builder grows the small trees below the taps. clk_q is built the same way;
+# its registers lie together at the south edge and make two or three groups.
+set clk_h_net [output_net_of [lindex $clock_muxes 0]]
+set clk_q_net [output_net_of [lindex $clock_muxes 1]]
+set divided_gate_nets {}
+foreach net [list $clk_h_net $clk_q_net] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match $clock_gate_pattern [[$inst getMaster] getName]]} {
+      lappend divided_gate_nets [[$inst findITerm GCLK] getNet]
     }
   }
-  return NULL
 }
+set clk_taps [concat $register_net $gate_nets]
+set divided_taps [concat [build_tap_star $clk_h_net clk_h_tap] [build_tap_star $clk_q_net clk_q_tap]]
+set taps [concat $clk_taps $divided_taps]
+puts "clock tree: [llength $taps] taps, [llength $divided_gate_nets] clock gates on the divided clocks"
 
 # TREES
-# The divided trees are built first from the mux outputs. The clk tree follows and
-# counts their delay behind the divider, so the divider is reached that much earlier
-# than the clk registers. Bounded skew keeps the builder from spending skew on timing.
-set divided_nets [lmap mux $clock_muxes {[output_net_of $mux] getName}]
+# A gate on a divided clock has a tap of its own, which drives it directly; the
+# builder grows the tree on the gate's output instead.
+set tree_nets $divided_gate_nets
+foreach net $taps {
+  set loads [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    [[$iterm getInst] getMaster] getName
+  }]
+  if {[llength $loads] == 1 && [string match $clock_gate_pattern [lindex $loads 0]] && $net ni $gate_nets} continue
+  lappend tree_nets $net
+}
 set_cts_config -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_size $cts_sink_cluster
-clock_tree_synthesis -clk_nets $divided_nets -max_skew $cts_max_skew -apply_ndr none
-clock_tree_synthesis -max_skew $cts_max_skew -apply_ndr none
-
-# The builder balances the divider like a register and strings a delay line in front
-# of it. The line is taken out and the divider's buffer moved onto the pin's net, so
-# the divided trees start at the root and the balancing below sets their delay.
-foreach inst [concat $clock_muxes $divider_flops] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal]} continue
-    if {[string match *clk_divider* [$net getName]] && $net ne [output_net_of $divider_root]} {
-      $iterm disconnect
-      $iterm connect [output_net_of $divider_root]
-    }
-  }
-}
-set removed 0
-foreach inst [block_insts {string match *clkbuf*clk_divider* [$inst getName]}] {
-  set net [output_net_of $inst]
-  odb::dbInst_destroy $inst
-  if {$net ne "NULL" && [llength [$net getITerms]] == 0} {
-    odb::dbNet_destroy $net
-  }
-  incr removed
-}
-[$divider_root findITerm A] disconnect
-[$divider_root findITerm A] connect [$block findNet clk]
-puts "clock tree: $removed delay cells taken off the divider, which now hangs on the clk pin's net"
-
-# The clk pin lies on the south edge below the root: a buffer at the pin drives the
-# trunk up to it.
-set clk_pin [lindex [[$block findBTerm clk] getBPins] 0]
-set pin_box [$clk_pin getBBox]
-set trunk_location [list [expr {double([$pin_box xMin]) / $dbu}] [expr {double([$pin_box yMax]) / $dbu + 5.0}]]
-insert_buffer -buffer_cell $cts_root_buffer -net clk -location $trunk_location -buffer_name clk_trunk -net_name clk_trunk
-set register_net [[output_net_of [[lindex [[$block findNet clk] getITerms] 0] getInst]] getName]
+clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -apply_ndr none {*}$cts_tool_options
 
 # BALANCE
-# Crossing pairs launch on one tree and capture on another, so the three trees' leaf
-# windows are centred on each other at the slow corner: a delay cell at a time goes in
-# at the root of the earliest tree.
+# Crossing pairs launch on one tree and capture on another, so every tap's leaf window
+# is centred on the latest one at the slow corner, with delay cells behind the taps. A
+# clk tap stops short of the insertion limit of clk, which lies below that of the
+# divided clocks.
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set ceilings [concat [lrepeat [llength $clk_taps] [expr {$clock_latency_max_clk - $balance_margin}]] \
+  [lrepeat [llength $divided_taps] [expr {$clock_latency_max_divided - $balance_margin}]]]
+balance_trees $taps $ceilings
 
-proc window_centre {clock} {
-  lassign [leaf_window $clock] low high
-  return [expr {($low + $high) / 2.0}]
-}
-
-proc pad_root {net_name cell {keep {}}} {
-  set loads {}
-  foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
-    if {[[sta::sta_to_db_pin $pin] getInst] ni $keep} {
-      lappend loads $pin
-    }
-  }
-  global root_location
-  insert_buffer -buffer_cell $cell -load_pins $loads -location $root_location -buffer_name clock_pad -net_name clock_pad
-  estimate_parasitics -placement
-  return [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getName]
-}
-
-set pad_cell sky130_fd_sc_hd__clkbuf_8
-set tree_root(clk) $register_net
-foreach clock {clk_h clk_q} net $divided_nets {
-  set tree_root($clock) $net
-}
-for {set round 0} {$round < 24} {incr round} {
-  set centre(clk) [window_centre clk]
-  set centre(clk_h) [window_centre clk_h]
-  set centre(clk_q) [window_centre clk_q]
-  puts [format "clock tree: leaf centres clk %.3f clk_h %.3f clk_q %.3f ns" $centre(clk) $centre(clk_h) $centre(clk_q)]
-  set order [lsort -real -index 1 [list [list clk $centre(clk)] [list clk_h $centre(clk_h)] [list clk_q $centre(clk_q)]]]
-  lassign [lindex $order 0] earliest earliest_centre
-  if {[lindex $order end 1] - $earliest_centre <= 0.15} break
-  set tree_root($earliest) [pad_root $tree_root($earliest) $pad_cell [list $divider_root]]
-}
-
-# Forwarded clocks: each port is driven by a buffer on the leaf net that clocks the
-# register behind the port's interface, so the pin follows that register's clock.
+# FORWARDED CLOCKS
 proc launching_clock_net {port} {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
   for {set depth 0} {$depth < 8} {incr depth} {
@@ -165,25 +195,50 @@ proc launching_clock_net {port} {
   return NULL
 }
 
+# Each port is driven from the net one cell above the leaf net that clocks the register
+# behind the port's interface, through an inverter where that cell inverts, so the pin
+# follows that register's clock closely.
 foreach {port data_port} {clk_h_out m_axi_wr_wvalid clk_q_out evt_valid} {
   set leaf [launching_clock_net $data_port]
   if {$leaf eq "NULL"} {
     error "no launching register found behind $data_port"
   }
+  set leaf_driver {}
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_driver [$iterm getInst]
+    }
+  }
+  set tap $leaf
+  set master $forward_buffer
+  if {$leaf_driver ne {} && [string match *inv* [[$leaf_driver getMaster] getName]]} {
+    foreach iterm [$leaf_driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set tap [$iterm getNet]
+      }
+    }
+    set master $forward_inverter
+  }
   set pin_net [[$block findBTerm $port] getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] ${port}_driver]
-  [$buffer findITerm A] connect $leaf
-  [$buffer findITerm X] connect $pin_net
-  set driver_box [[[lindex [$leaf getITerms] 0] getInst] getBBox]
-  $buffer setLocation [$driver_box xMin] [$driver_box yMin]
-  $buffer setPlacementStatus PLACED
-  puts "clock tree: $port hangs on [$leaf getName], which clocks the register behind $data_port"
+  lassign [$leaf_driver getLocation] x y
+  set driver [add_clock_cell $master ${port}_driver $tap [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  [$block findBTerm $port] disconnect
+  [$block findBTerm $port] connect $driver
+  odb::dbNet_destroy $pin_net
+  $driver rename $port
+  puts "clock tree: $port hangs on [$tap getName] through $master, near the register behind $data_port"
 }
 global_connect
 
 # LEGALIZE
 detailed_placement
 check_placement
+
+# The repairs that follow size and remove buffers, the trunk's and the delay cells too,
+# unless they are held.
+foreach inst [block_insts {string match {clk_*} [$inst getName]}] {
+  set_dont_touch [get_cells [$inst getName]]
+}
 
 # REPORTS
 estimate_parasitics -placement

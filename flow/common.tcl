@@ -11,16 +11,24 @@ set macro_lefs $::env(MACRO_LEFS)
 set slow_libs [concat $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $::env(MACRO_LIBS)]
 set fast_libs [concat $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $::env(MACRO_LIBS)]
 set func_sdc $::env(FUNC_SDC)
+set shift_sdc $::env(SHIFT_SDC)
 set rc_rules $platform/rcx_patterns.rules
+set cts_tool_options [expr {[info exists ::env(CTS_TOOL_OPTIONS)] ? $::env(CTS_TOOL_OPTIONS) : {}}]
 
 set_thread_count $::env(THREADS)
 
-proc read_libraries {} {
+proc read_libraries {{corners_only 1}} {
   global tech_lef cell_lef macro_lefs slow_libs fast_libs
   read_lef $tech_lef
   read_lef $cell_lef
   foreach lef $macro_lefs {
     read_lef $lef
+  }
+  if {!$corners_only} {
+    foreach lib [concat $slow_libs $fast_libs] {
+      read_liberty $lib
+    }
+    return
   }
   define_corners slow fast
   foreach lib $slow_libs {
@@ -31,13 +39,42 @@ proc read_libraries {} {
   }
 }
 
-proc load_stage {name} {
-  global results func_sdc platform dont_use_cells
-  read_libraries
-  read_db $results/$name.odb
-  read_sdc $func_sdc
+# Functional and shift constraints as two modes, each timed at both corners, so that
+# repairs keep both. The scan muxes' path and the reset bypass are timed only in shift.
+proc read_modes {} {
+  global func_sdc shift_sdc slow_libs fast_libs
+  read_sdc -mode func $func_sdc
+  read_sdc -mode shift $shift_sdc
+  if {[info exists ::clock_tree_built]} {
+    foreach mode {shift func} {
+      set_mode $mode
+      set_propagated_clock [all_clocks]
+    }
+  }
+  define_scene func_slow -mode func -liberty $slow_libs
+  define_scene func_fast -mode func -liberty $fast_libs
+  define_scene shift_slow -mode shift -liberty $slow_libs
+  define_scene shift_fast -mode shift -liberty $fast_libs
+  set_mode func
+}
+
+# A stage is loaded with the functional mode alone, or with both modes (modes all).
+proc load_stage {name {modes func}} {
+  global results func_sdc platform dont_use_cells clock_wire_layers
+  if {$modes eq "all"} {
+    read_libraries 0
+    read_db $results/$name.odb
+    read_modes
+  } else {
+    read_libraries
+    read_db $results/$name.odb
+    read_sdc $func_sdc
+  }
   source $platform/setRC.tcl
   set_dont_use $dont_use_cells
+
+  # Clock nets are routed on met3 and met4 only, and estimated so.
+  set_wire_rc -clock -layers $clock_wire_layers
 }
 
 proc save_stage {name} {
@@ -72,18 +109,34 @@ proc is_macro {inst} {
 }
 
 # The clock muxes and the divider flops that feed them make the root of every tree.
+# Placement repair may put buffers between a divider flop and its mux, so the search
+# walks back through them.
 proc clock_root_cells {} {
   set muxes [block_insts {string match u_clock_reset/u_clk_?_mux/* [$inst getName]}]
   set divider {}
   foreach mux $muxes {
-    foreach iterm [$mux getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || ![$iterm isInputSignal]} continue
-      foreach driver [$net getITerms] {
-        if {[$driver isOutputSignal] && [string match *df* [[[$driver getInst] getMaster] getName]]} {
-          lappend divider [$driver getInst]
+    set front [lmap iterm [$mux getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      $iterm getNet
+    }]
+    for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
+      set next {}
+      foreach net $front {
+        foreach driver [$net getITerms] {
+          if {![$driver isOutputSignal]} continue
+          set inst [$driver getInst]
+          if {[$inst findITerm CLK] ne "NULL"} {
+            lappend divider $inst
+          } else {
+            foreach iterm [$inst getITerms] {
+              if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend next [$iterm getNet]
+              }
+            }
+          }
         }
       }
+      set front $next
     }
   }
   return [list $muxes [lsort -unique $divider]]
@@ -93,12 +146,12 @@ proc clock_root_cells {} {
 # out, since its clock pin is no leaf of its tree.
 proc leaf_window {clock} {
   if {![info exists ::leaf_skip]} {
-    set ::leaf_skip [lmap inst [lindex [clock_root_cells] 1] {$inst getName}]
+    set ::leaf_skip [lmap inst [lindex [clock_root_cells] 1] {string map {\\ {}} [$inst getName]}]
   }
-  set skip $::leaf_skip
   set arrivals {}
-  foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
-    if {[get_name [$pin instance]] in $skip} continue
+  foreach pin [all_registers -clock_pins] {
+    if {[get_full_name [get_cells -of_objects $pin]] in $::leaf_skip} continue
+    if {$clock ni [lmap pin_clock [get_property $pin clocks] {get_name $pin_clock}]} continue
     set arrival [get_property $pin arrival_max_rise]
     if {[string is double -strict $arrival]} {
       lappend arrivals $arrival
@@ -126,5 +179,346 @@ proc report_clock_windows {} {
     lassign $window($other) other_low other_high
     set spread [expr {max($high - $other_low, $other_high - $low)}]
     puts [format "clock tree: clk to %s pairs differ by %.3f ns at most, limit %.2f" $other $spread $clock_skew_max]
+  }
+}
+
+# CLOCK TREE HELPERS
+proc output_net_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc move_loads {iterms net} {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# A buffer or inverter placed at x, y (um) behind in_net; it drives a new clock net of
+# its own name, which is returned.
+proc add_clock_cell {master name in_net x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  # A net may not share its cell's name, or the netlist written from the layout
+  # cannot be read back.
+  set out [odb::dbNet_create $block ${name}_out]
+  $out setSigType CLOCK
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $in_net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $out
+    }
+  }
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  return $out
+}
+
+proc sink_name {iterm} {
+  return "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+}
+
+# Register and SRAM clock pins below a clock net, through buffers, inverters and gates
+proc clock_sinks {net} {
+  global clock_gate_pattern
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || ([[$iterm getMTerm] getName] in {CLK CLK_N} \
+          && ![string match $clock_gate_pattern [$master getName]])} {
+          lappend sinks $iterm
+          continue
+        }
+        set out [output_net_of $inst]
+        if {$out ne "NULL"} {
+          lappend next $out
+        }
+      }
+    }
+    set nets $next
+  }
+  return $sinks
+}
+
+# The point of a group nearest to its centre, which is a placed cell and so clear of
+# macros and the notch
+proc group_centre {points} {
+  set count [llength $points]
+  set centre_x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / $count}]
+  set centre_y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / $count}]
+  set best {}
+  set best_distance Inf
+  foreach point $points {
+    set distance [expr {abs([lindex $point 0] - $centre_x) + abs([lindex $point 1] - $centre_y)}]
+    if {$distance < $best_distance} {
+      set best [lrange $point 0 1]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# A point moved out of the macros' halos and the notch, to the nearest free edge
+proc free_spot {x y} {
+  global clock_keepouts
+  foreach box $clock_keepouts {
+    lassign $box x1 y1 x2 y2
+    if {$x <= $x1 || $x >= $x2 || $y <= $y1 || $y >= $y2} continue
+    set moves [list [list [expr {$x1 - $x}] 0] [list [expr {$x2 - $x}] 0] \
+      [list 0 [expr {$y1 - $y}]] [list 0 [expr {$y2 - $y}]]]
+    set move [lindex [lsort -real -command {apply {{a b} {
+      expr {abs([lindex $a 0]) + abs([lindex $a 1]) < abs([lindex $b 0]) + abs([lindex $b 1]) ? -1 : 1}
+    }}} $moves] 0]
+    set x [expr {$x + [lindex $move 0]}]
+    set y [expr {$y + [lindex $move 1]}]
+  }
+  return [list $x $y]
+}
+
+proc clock_keepout_boxes {} {
+  global macro_halo notch_x notch_y
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach inst [block_insts {is_macro $inst}] {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] / double($dbu) - $macro_halo}] [expr {[$box yMin] / double($dbu) - $macro_halo}] \
+      [expr {[$box xMax] / double($dbu) + $macro_halo}] [expr {[$box yMax] / double($dbu) + $macro_halo}]]
+  }
+  set die [$block getDieArea]
+  set width [expr {[$die dx] / double($dbu)}]
+  set height [expr {[$die dy] / double($dbu)}]
+  lappend boxes [list [expr {$notch_x * $width - $macro_halo}] [expr {$notch_y * $height - $macro_halo}] \
+    [expr {$width + 1.0}] [expr {$height + 1.0}]]
+  return $boxes
+}
+
+# Halves of a group, cut across its longer side, until none holds more than most
+proc split_group {points most} {
+  if {[llength $points] <= $most} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -real -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $most] \
+    [split_group [lrange $sorted $half end] $most]]
+}
+
+# Leaf groups: the sinks in each square of a grid of tap_pitch um, with squares of
+# fewer than tap_min_sinks joined to the nearest larger group, and groups of more than
+# tap_max_sinks cut in halves. A clock gate is a group of its own: in a group with
+# registers, the builder would delay them all by the time of the gate's own tree.
+proc tap_groups {points} {
+  global tap_pitch tap_min_sinks tap_max_sinks clock_gate_pattern
+  set squares {}
+  set gates {}
+  foreach point $points {
+    if {[string match $clock_gate_pattern [[[[lindex $point 2] getInst] getMaster] getName]]} {
+      lappend gates [list $point]
+      continue
+    }
+    dict lappend squares "[expr {int([lindex $point 0] / $tap_pitch)}] [expr {int([lindex $point 1] / $tap_pitch)}]" $point
+  }
+  set large {}
+  set small {}
+  dict for {square group} $squares {
+    if {[llength $group] >= $tap_min_sinks} {
+      lappend large $group
+    } else {
+      lappend small $group
+    }
+  }
+  if {![llength $large]} {
+    return [concat [list [concat {*}[dict values $squares]]] $gates]
+  }
+  foreach group $small {
+    lassign [group_centre $group] x y
+    set best 0
+    set best_distance Inf
+    set index 0
+    foreach other $large {
+      lassign [group_centre $other] other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lset large $best [concat [lindex $large $best] $group]
+  }
+  set groups $gates
+  foreach group $large {
+    lappend groups {*}[split_group $group $tap_max_sinks]
+  }
+  return $groups
+}
+
+# Tap star: the loads of a clock net are cut into compact groups, and a line of
+# inverters runs straight from the net's driver to an inverter tap in each group. The
+# lines start next to the driver, behind levels of fan-out inverters that each drive
+# star_fanout cells, so every cell there drives short stubs only. A line holds an odd
+# or even number of inverters, so that each tap sees an even number before it. The tap
+# nets are returned for the tree builder.
+proc build_tap_star {net prefix} {
+  global tree_inverter tree_spacing star_fanout star_spread clock_gate_pattern
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set points {}
+  set source {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    set point [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $iterm]
+    if {[$iterm isOutputSignal]} {
+      set source [lrange $point 0 1]
+    } elseif {[$iterm isInputSignal]} {
+      lappend points $point
+    }
+  }
+  set groups [tap_groups $points]
+  if {[llength $groups] == 1} {
+    return [list $net]
+  }
+  lassign [free_spot {*}$source] x1 y1
+
+  # Fan-out levels at the root, each cell driving star_fanout cells of the next
+  set gates [llength [lmap group $groups {
+    if {![string match $clock_gate_pattern [[[[lindex $group 0 2] getInst] getMaster] getName]]} continue
+    set group
+  }]]
+  set counts [list [expr {max(1, int(ceil(([llength $groups] - $gates) / double($star_fanout))))}]]
+  while {[lindex $counts 0] > 1} {
+    set counts [linsert $counts 0 [expr {int(ceil([lindex $counts 0] / double($star_fanout)))}]]
+  }
+  set fan_nets [list $net]
+  set levels 0
+  foreach count $counts {
+    set parents $fan_nets
+    set fan_nets {}
+    for {set fan 0} {$fan < $count} {incr fan} {
+      set parent [lindex $parents [expr {$fan / $star_fanout}]]
+      lappend fan_nets [add_clock_cell $tree_inverter ${prefix}_fan${levels}_$fan $parent $x1 $y1]
+    }
+    if {!$levels} {
+      set root_net [lindex $fan_nets 0]
+    }
+    incr levels
+  }
+
+  # A gate's line starts at the root, since the gate and its own tree come on top.
+  set taps {}
+  set index 0
+  foreach group $groups {
+    set name ${prefix}_[llength $taps]
+    set gate [string match $clock_gate_pattern [[[[lindex $group 0 2] getInst] getMaster] getName]]
+    set level [expr {$gate ? 1 : $levels}]
+    lassign [group_centre $group] x2 y2
+    set length [expr {max(1.0, abs($x2 - $x1) + abs($y2 - $y1))}]
+    set count [expr {2 * int($length / (2.0 * $tree_spacing)) + ($level + 1) % 2}]
+    if {$count == 0 && $length > $tree_spacing / 2.0} {
+      set count 2
+    }
+    if {$gate} {
+      set feed $root_net
+    } else {
+      set feed [lindex $fan_nets [expr {$index / $star_fanout}]]
+      incr index
+    }
+    for {set step 0} {$step < $count} {incr step} {
+      set share [expr {$step ? double($step) / $count : min(0.5 / $count, $star_spread / $length)}]
+      set spot [free_spot [expr {$x1 + ($x2 - $x1) * $share}] [expr {$y1 + ($y2 - $y1) * $share}]]
+      set feed [add_clock_cell $tree_inverter ${name}_r$step $feed {*}$spot]
+    }
+    set tap [add_clock_cell $tree_inverter $name $feed $x2 $y2]
+    move_loads [lmap point $group {lindex $point 2}] $tap
+    lappend taps $tap
+  }
+  return $taps
+}
+
+# Leaf windows, at the slow corner, of the trees below each of the given nets
+proc tree_windows {owner count} {
+  for {set index 0} {$index < $count} {incr index} {
+    set arrivals($index) {}
+  }
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {![dict exists $owner $name]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      lappend arrivals([dict get $owner $name]) $arrival
+    }
+  }
+  set windows {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend windows [list [tcl::mathfunc::min {*}$arrivals($index)] [tcl::mathfunc::max {*}$arrivals($index)]]
+  }
+  return $windows
+}
+
+# Delay cells go in right behind each net's driver until every window's centre lies
+# within the tolerance of the latest one at the start, or of the net's ceiling if that
+# is earlier.
+proc balance_trees {nets ceilings} {
+  global balance_tolerance balance_rounds pad_cells
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set owner {}
+  set index 0
+  foreach net $nets {
+    foreach iterm [clock_sinks $net] {
+      dict set owner [sink_name $iterm] $index
+    }
+    incr index
+  }
+  for {set round 0} {$round <= $balance_rounds} {incr round} {
+    set windows [tree_windows $owner [llength $nets]]
+    set centres [lmap window $windows {expr {([lindex $window 0] + [lindex $window 1]) / 2.0}}]
+    if {$round == 0} {
+      set latest [tcl::mathfunc::max {*}$centres]
+    }
+    set padded 0
+    foreach net $nets window $windows centre $centres ceiling $ceilings {
+      set late [expr {min($latest, $ceiling) - $centre}]
+      puts [format "clock tree: round %d %-36s leaves %.3f to %.3f ns, %.3f ns early" $round [$net getName] {*}$window $late]
+      if {$late <= $balance_tolerance || $round == $balance_rounds} continue
+      set cell {}
+      foreach pad $pad_cells {
+        lassign $pad master delay
+        if {$delay <= $late + $balance_tolerance / 2.0} {
+          set cell $master
+          break
+        }
+      }
+      if {$cell eq {}} continue
+      set load [lindex [lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set iterm
+      }] 0]
+      lassign [[$load getInst] getLocation] x y
+      insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name clk_pad -net_name clk_pad_net \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      incr padded
+    }
+    if {!$padded} break
+    estimate_parasitics -placement
   }
 }

@@ -1,8 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_stage 4_1_global_route
-set_propagated_clock [all_clocks]
+load_stage 4_1_global_route all
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # DETAILED ROUTE

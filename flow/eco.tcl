@@ -1,11 +1,12 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_stage 4_3_fill
-set_propagated_clock [all_clocks]
+load_stage 4_3_fill all
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
 
 # PARASITICS
+# The timer sees an extraction only through a SPEF.
 extract_parasitics -ext_model_file $rc_rules
 write_spef $results/4_3_fill.spef
 read_spef $results/4_3_fill.spef
@@ -15,7 +16,11 @@ report_worst_slack -min
 
 # EDITS
 # Hand edits, if any, stand in flow/eco_edits.tcl; timing repair on the extracted
-# routes follows. Only the nets they touch are routed again.
+# routes follows.
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 remove_fillers
 global_route -start_incremental
 set edits [file join [file dirname [info script]] eco_edits.tcl]
@@ -23,16 +28,78 @@ if {[file exists $edits]} {
   source $edits
 }
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# Hold repair can leave a few ends short. Each gets a delay cell of its own.
+set left 0
+foreach path [find_timing_paths -path_delay min -group_path_count 50 -slack_max 0.0] {
+  set pin [get_property $path endpoint]
+  if {[catch {insert_buffer -load_pins [list $pin] -buffer_cell $eco_delay_cell \
+    -buffer_name eco_hold -net_name eco_hold_net}]} continue
+  incr left
+}
+puts "eco: $left hold ends mended with a delay cell each"
+
+# PLACEMENT
+# Standing cells are locked while the new and resized ones are legalized, so that only
+# those move.
+set changed {}
+set standing {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend standing $inst
+  }
+}
+foreach inst $standing {
+  $inst setPlacementStatus LOCKED
+}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $place_padding -right $place_padding
 detailed_placement
+foreach inst $standing {
+  $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $changed] cells new or resized"
+
+# ROUTING
+# The wires of every net at a new or resized cell are taken up and routed again.
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 global_route -end_incremental
 detailed_route -bottom_routing_layer met1 -top_routing_layer $top_signal_layer \
   -output_drc $reports/eco_drc.rpt -verbose 1
+
+# Rerouted long nets can break the antenna rules again.
+for {set round 0} {$round < $antenna_eco_rounds} {incr round} {
+  set faults [check_antennas -report_file $reports/antenna_eco.rpt]
+  if {![string is integer -strict $faults] || $faults == 0} break
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $antenna_margin
+  detailed_route -bottom_routing_layer met1 -top_routing_layer $top_signal_layer \
+    -output_drc $reports/eco_drc.rpt -verbose 1
+}
+
+# FILL
 filler_placement $fill_cells
 global_connect
 check_placement
-check_antennas -report_file $reports/antenna_eco.rpt
+
+# The database and DEF are written ahead of the extraction, which drops the router's
+# patches.
+save_stage 5_eco
 
 # REPORTS
 extract_parasitics -ext_model_file $rc_rules
@@ -41,5 +108,5 @@ read_spef $results/5_eco.spef
 report_tns
 report_wns
 report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
-save_stage 5_eco

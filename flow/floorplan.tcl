@@ -36,24 +36,42 @@ foreach inst [block_insts "is_macro \$inst"] {
 }
 
 # CHANNELS
-# The channels of each macro group get a soft blockage, which keeps placement out and
-# lets repair put buffers there. The halos are cut out of the rows with the taps.
+# The channels of the SRAM stack (read and write sides together) and of the hole map
+# get a soft blockage, which keeps placement out and lets repair put buffers there. The
+# placer would otherwise fill the channels' mouths on the logic side, where global
+# routing then overflows, so the blockage reaches channel_mouth um further east. The
+# halos are cut out of the rows with the taps.
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round($macro_halo * $dbu)}]
-foreach unit $units {
-  set boxes [lmap inst [block_insts "is_macro \$inst"] {
-    if {![under_unit $inst $unit]} continue
-    $inst getBBox
-  }]
+set mouth [expr {round($channel_mouth * $dbu)}]
+foreach group {{u_staging u_xlate_cache} {u_hole_map}} {
+  set boxes {}
+  foreach inst [block_insts "is_macro \$inst"] {
+    foreach unit $group {
+      if {[under_unit $inst $unit]} {
+        lappend boxes [$inst getBBox]
+      }
+    }
+  }
   if {$boxes eq {}} continue
   set x1 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
   set y1 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
   set x2 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
   set y2 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
   set channels [odb::dbBlockage_create $block [expr {$x1 - $halo}] [expr {$y1 - $halo}] \
-    [expr {$x2 + $halo}] [expr {$y2 + $halo}]]
+    [expr {$x2 + $halo + $mouth}] [expr {$y2 + $halo}]]
   $channels setSoft
 }
+
+# NOTCH CORNER
+# Wires from both arms of the L turn round the notch's inner corner, so the placer
+# keeps logic out of a square there with a soft blockage.
+set die [$block getDieArea]
+set corner_x [expr {round($notch_x * [$die dx])}]
+set corner_y [expr {round($notch_y * [$die dy])}]
+set reach [expr {round($notch_corner_reach * $dbu)}]
+set corner [odb::dbBlockage_create $block [expr {$corner_x - $reach}] [expr {$corner_y - $reach}] $corner_x $corner_y]
+$corner setSoft
 
 # PINS
 foreach place $pin_places {

@@ -1,8 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_stage 3_2_clock_repair
-set_propagated_clock [all_clocks]
+load_stage 3_2_clock_repair all
 
 # LAYERS
 # Signals stay on met1 to met4; met5 carries only the supply grid.
@@ -15,10 +14,6 @@ set_global_routing_layer_adjustment met4 $route_adjust_met4
 # GLOBAL ROUTE
 global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
 
-# ANTENNAS
-repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $antenna_margin -iterations $antenna_iterations
-check_antennas -report_file $reports/antenna_global_route.rpt
-
 # REPAIR
 estimate_parasitics -global_routing
 repair_design
@@ -27,8 +22,14 @@ repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $place_padding -right $place_padding
 detailed_placement
 check_placement
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+
+# Repair puts in some thousand hold buffers. An incremental route would keep the first
+# routes' overflow and add to it, so every net is routed again.
+global_route -congestion_report_file $reports/congestion_repaired.rpt -allow_congestion -verbose
+
+# ANTENNAS
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $antenna_margin -iterations $antenna_iterations
+check_antennas -report_file $reports/antenna_global_route.rpt
 
 # REPORTS
 estimate_parasitics -global_routing

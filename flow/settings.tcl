@@ -14,14 +14,18 @@ set core_margin_x 10.12            ;# 22 sites
 set core_margin_y 10.88            ;# 4 rows
 set macro_channel 60.0
 set macro_channel_min 40.0
+set channel_mouth 30.0
 set macro_halo 10.0
+set notch_corner_reach 100.0
 set macro_top_pitch 6.9
 set macro_top_offset 0.8
 set macro_top_tolerance 0.7
 set south_strip 60.0
-set west_strip 60.0
+set west_strip 100.0
 set clock_pin_x 0.43               ;# of the bounding box width
 set pin_edge_clearance 20.0
+set south_pin_pitch 8.0
+set south_pin_pitch_min 2.76           ;# 6 met2 tracks
 
 # PINS
 set pins_west {m_axi_wr_* m_axi_rd_* clk_h_out}
@@ -55,21 +59,39 @@ set scan_out_port scan_out
 set scan_bins 64                   ;# columns of the serpentine that orders the flops
 
 # PLACEMENT
-set place_density 0.62
+set place_density 0.55
 set place_padding 1
+set scan_enable_fanout 24
 set dont_use_cells {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 
 # CLOCK TREE
 set clock_root_x 0.43
 set clock_root_y 0.44
-set cts_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
-set cts_max_skew 0.45
+set clock_gate_pattern sky130_fd_sc_hd__*dlclkp_*
+set clock_wire_layers {met3 met4}  ;# horizontal, vertical
+set tree_buffer sky130_fd_sc_hd__clkbuf_16
+set tree_inverter sky130_fd_sc_hd__clkinv_16
+set tree_spacing 700.0             ;# um, half the most between inverters of trunk and lines
+set divider_buffer sky130_fd_sc_hd__buf_2
+set tap_pitch 400.0                ;# um, side of the squares that group a tap's sinks
+set tap_min_sinks 6
+set tap_max_sinks 200
+set star_fanout 4
+set star_spread 40.0               ;# um from the root to each line's first inverter
+set cts_buffers {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__inv_12 sky130_fd_sc_hd__inv_16}
+set cts_root_buffer sky130_fd_sc_hd__clkinv_16
 set cts_sink_cluster 40
+set pad_cells {{sky130_fd_sc_hd__clkdlybuf4s50_2 1.2} {sky130_fd_sc_hd__clkdlybuf4s25_2 0.8} {sky130_fd_sc_hd__clkdlybuf4s18_2 0.6} {sky130_fd_sc_hd__clkbuf_8 0.3}}
+set balance_tolerance 0.15
+set balance_margin 0.1             ;# window centres below the insertion limits
+set balance_rounds 12
+set forward_buffer sky130_fd_sc_hd__clkbuf_8
+set forward_inverter sky130_fd_sc_hd__clkinv_8
 set clock_skew_max 0.6
 set clock_latency_max_clk 4.5
 set clock_latency_max_divided 5.0
-set scan_enable_fanout 24
+
+# REPAIR
 set hold_margin 0.1
 set setup_margin 0.0
 
@@ -78,11 +100,16 @@ set signal_layers met1-met4
 set clock_layers met3-met4
 set top_signal_layer met4
 set top_supply_layer met5
-set route_adjust_met1 0.45
-set route_adjust_met2 0.35
+set route_adjust_met1 0.30
+set route_adjust_met2 0.25
 set route_adjust_met3 0.10
 set route_adjust_met4 0.10
 set antenna_margin 30
 set antenna_iterations 5
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 set decap_cells {sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12}
+
+# ECO
+set eco_hold_margin 0.05           ;# on extracted routes
+set eco_delay_cell sky130_fd_sc_hd__dlygate4sd1_1
+set antenna_eco_rounds 3

@@ -203,19 +203,30 @@ def place_pins(outline, boxes, bits, s):
     for name, y in spread(notch_names, notch_window, 0.68, 0.34):
         places.append((name, layer_h, outline["notch_x"] - PIN_HALF[layer_h] - NOTCH_SETBACK, y, "notch"))
 
-    # South edge: test and resets west of the clock pin, events and clk_q_out east of it.
+    # South edge: events and clk_q_out east of the clock pin, test and resets after them,
+    # or west of the clock pin if the east side cannot hold them. Pins under a macro's
+    # south edge, or beside the SRAM column's corner, crowd the strips there, so the east
+    # group ends short of the hole map and its pitch shrinks to fit, down to
+    # south_pin_pitch_min.
     clock_x = snap(s["clock_pin_x"] * outline["width"], 0.46, 0.23)
     places.append(("clk", layer_v, clock_x, PIN_HALF[layer_v], "south"))
     stack_east = max(b[3] for b in stack)
+    south_macros = [b[1] for b in boxes if b[1] > clock_x and b[2] < core_ly + 2 * s["south_strip"]]
+    east_end = min(south_macros) - clearance if south_macros else outline["width"] - clearance
     west_names = group(["scan_in*", "scan_out*", "test_mode", "scan_en", "por_n", "mac_rst_n", "pcie_rst_n", "mgmt_rst_n"])
     east_names = group(["clk_q_out"]) + group(["evt_*"])
-    pitch = 8.0
-    if clock_x - stack_east - 2 * clearance < pitch * len(west_names):
+    pitch, least = s["south_pin_pitch"], s["south_pin_pitch_min"]
+    west_room = clock_x - stack_east - 2 * clearance
+    east_room = east_end - clock_x - clearance
+    if east_room >= least * (len(east_names) + len(west_names)) or west_room < least * len(west_names):
         east_names = east_names + west_names
         west_names = []
-    for name, x in spread(west_names, [(stack_east + clearance, clock_x - clearance)], 0.46, 0.23):
+    east_pitch = max(least, min(pitch, east_room / max(1, len(east_names))))
+    for name, x in spread(west_names, [(clock_x - clearance - min(west_room, pitch * len(west_names)), clock_x - clearance)],
+                          0.46, 0.23):
         places.append((name, layer_v, x, PIN_HALF[layer_v], "south"))
-    for name, x in spread(east_names, [(clock_x + clearance, clock_x + clearance + pitch * len(east_names))], 0.46, 0.23):
+    for name, x in spread(east_names, [(clock_x + clearance, clock_x + clearance + east_pitch * len(east_names))],
+                          0.46, 0.23):
         places.append((name, layer_v, x, PIN_HALF[layer_v], "south"))
 
     placed = {p[0] for p in places}
