@@ -1,0 +1,122 @@
+Runs
+====
+
+These notes record the runs of the layout flow that decided something: what was run,
+what the reports said, and what changed because of it. The flow itself is described
+by the Makefile, ``tools/pnr.mk`` and ``flow/``. Pictures of the latest run on the
+synthesized netlist are ``placed.png`` (cell density after detailed placement) and
+``routed.png`` (the clock wiring of the final layout).
+
+Records
+-------
+
+* ``trial_synthesis.rst``: lane count against cell count.
+* ``layout_01_tree_depth.rst``: why the tree builder's trees were 18 to 30 levels
+  deep, and the cell list and net sizes that cut them.
+* ``layout_02_divider_branch.rst``: why padding clk also delayed clk_h, and the
+  divider's place on the trunk.
+* ``layout_03_taps.rst``: trunk, clk_h taps and balancing, with the routed clock
+  and crossing reports.
+* ``layout_04_congestion.rst``: global route overflow, from 1,923 tracks down.
+* ``layout_05_modes.rst``: shift mode in the repairs.
+* ``layout_06_handoff.rst``: the ECO, GDS and views stages and the files they leave.
+* ``layout_07_synthesized.rst``: the synthesized netlist: dense groups, a gate on clk_h,
+  fan-out at the root, and the results that ``placed.png`` and ``routed.png`` show.
+
+Summary
+-------
+
+Figures are at the slow corner for setup and the worst of both corners for hold,
+after the last stage reached. Overflow is that of global routing after repair, in
+tracks. DRC counts the router's violations. Area is the cell area of the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - committed flow, one tree call (``layout_01``)
+     - throw-away
+     - clock tree
+     - not kept
+     - not kept
+     - not kept
+     - -
+     - -
+     - -
+   * - taps and balancing, first route (``layout_03``)
+     - throw-away
+     - fill
+     - 0.00
+     - 0.00
+     - -0.67
+     - 1,923
+     - 0
+     - 4,815,928
+   * - floorplan changes, density 0.55 (``layout_04``)
+     - throw-away
+     - fill
+     - 0.00
+     - 0.00
+     - -0.72
+     - 481
+     - 0
+     - not kept
+   * - whole flow, functional repair (``layout_04``)
+     - throw-away
+     - views
+     - 0.00
+     - 0.00
+     - +0.15
+     - 25
+     - 0
+     - 4,832,504
+   * - whole flow, four scenes (``layout_05``)
+     - throw-away
+     - views
+     - 0.00
+     - 0.00
+     - +0.11
+     - 44
+     - 0
+     - 4,809,670
+
+   * - synthesized netlist, first complete run (``layout_07``)
+     - synthesized, 98,668 cells
+     - views
+     - 0.00
+     - 0.00
+     - +0.14
+     - 148
+     - 0
+     - 5,125,804
+   * - synthesized netlist, gate's line from the root (``layout_07``)
+     - synthesized, 98,676 cells
+     - views
+     - 0.00
+     - 0.00
+     - +0.13
+     - 201
+     - 0
+     - 5,144,592
+
+The hold figure of the first two rows is the estimate after detailed routing, before
+the ECO stage existed in its present form. The throw-away netlist had four lanes and
+34,560 clk registers, where the synthesized one has three lanes and 40,501 registers
+in all. The two synthesized rows are of two versions of the netlist, made ten
+minutes apart.
+
+Outline
+-------
+
+``scripts/floorplan.py`` derives the outline from the netlist's cell area at 56%
+utilization of the L's core. For the latest netlist it gave a bounding box of
+3132.14 by 3133.44 um, with the notch above 0.60 W and 0.55 H, and an L core of
+7.918 mm2. After the ECO the cells and macros take 5.13 mm2, 65% of that core.
