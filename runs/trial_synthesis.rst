@@ -4,139 +4,92 @@ Trial synthesis
 The lane count ``NUM_LANES`` sets most of the block's size, since each lane
 carries a 48-beat FIFO of flip-flops, an address generator, a splitter and a
 byte shifter. We synthesized the block at 2, 3, 4 and 5 lanes to find the
-count that comes nearest the planned 85,000 cells. The RTL default was left
-as it is, and the value was set for the trial only (``make synth-trial``,
-results in ``build/synth/trial/lanes_N``).
-
-Each run used the settings of the main synthesis: the slow corner
-(ss_100C_1v60, the SRAMs at their typical view), ``constraints/func.sdc``,
-the unit modules kept as hierarchy, and every register kept under its RTL
-name.
+count nearest the planned 85,000 cells. The value was set for the trial only
+(``make synth-trial``, results in ``build/synth/trial/lanes_N``), with the
+settings of the main synthesis: the slow corner (ss_100C_1v60, SRAMs at their
+typical view), ``constraints/func.sdc``, the unit modules kept as hierarchy
+and every register kept under its RTL name.
 
 Results
 -------
 
-The hole map (``zcp_hole_map``) had not landed when these runs were made. It
-stood as a black box, and its two SRAMs and about 3,000 planned cells are
-missing from the counts, which are therefore not final.
+We ran the trial twice. The first run came before the hole map existed, with
+the hole map as a black box. The second run had the complete RTL (commit
+6549ed0's sources). Logic cells leave out buffers and tie cells, as the
+sign-off cell count does.
 
-.. list-table:: Cell counts by lane count
+.. list-table:: Logic cells by lane count
    :header-rows: 1
 
    * - NUM_LANES
-     - Logic cells
-     - All cells
-     - Registers
-     - Estimated clk slack (ns)
+     - Without the hole map
+     - Complete RTL
+     - All cells, complete RTL
    * - 2
-     - 68,378
-     - 69,073
-     - 28,579
-     - +0.16
+     - 67,266
+     - 75,955
+     - 76,719
    * - 3
-     - 90,564
-     - 91,498
-     - 38,494
-     - +0.06
+     - 88,370
+     - 97,907
+     - 99,176
    * - 4
-     - 109,570
-     - 111,238
-     - 48,388
-     - -1.79
+     - 106,988
+     - 117,785
+     - 119,473
    * - 5
-     - 132,918
-     - 134,984
-     - 58,303
-     - -2.20
+     - 128,963
+     - 140,815
+     - 142,855
 
-Logic cells leave out buffers and tie cells, as the sign-off cell count does.
-All cells include them and the 12 SRAMs. Each lane adds about 21,000 cells,
-of which the FIFO's 7,008 flip-flops with enables are the largest part.
+The first run pointed to three lanes. The hole map came out at about 9,000
+cells instead of the 3,000 estimated, mostly its 1,024 per-word valid flops,
+and the phase registers on the clk to clk_h channels added about 1,000 cells
+a lane. With the complete RTL two lanes come nearest 85,000 (9,045 under,
+against 12,907 over for three), so ``NUM_LANES`` is 2. Each lane costs about
+21,000 cells, of which the FIFO's 7,000 flip-flops with enables are the
+largest part. With two lanes the full ingress rate holds for payloads of 512
+bytes and up.
 
-Three lanes come nearest 85,000, at 90,564 logic cells (6.5% over), and we
-expect about 93,500 once the hole map is in. Two lanes fall 20% short and
-four lanes are 29% over, so ``NUM_LANES = 3`` is the value to choose. At
-three lanes the full ingress rate holds for payloads of 342 bytes and up.
+Timing of the first run
+-----------------------
 
-Timing
-------
+The first run's three-lane netlist was timed at the slow corner with ideal
+clocks, after buffering every net that reaches eight or more register pins.
+The worst paths by capturing clock were these, and each was fixed in the RTL
+afterwards.
 
-The slack column is the synthesis estimate of the layout, with wires, the
-clock tree and buffers counted. At four and five lanes the clock was judged
-out of reach. The synthesis then builds for what it can reach, and the whole
-design comes out slower, so the step between three and four lanes is larger
-than the logic alone explains.
-
-To find the long RTL paths we timed the three-lane netlist at the slow
-corner with ideal clocks, after buffering every net that reaches eight or
-more register pins. Paths from clk into clk_h and clk_q have one clk period,
-as every crossing does.
-
-.. list-table:: Worst paths by clock (three lanes, ideal clocks)
+.. list-table::
    :header-rows: 1
 
    * - Clock
      - Slack (ns)
-     - From, to
-     - Module and logic
+     - Path
+     - Fix
    * - clk
-     - -2.43
-     - ``rec_open_ptr``, ``burst_rem`` to ``avail``, ``u_fifo/count``
-     - ``zcp_lane``: the pass decision (``fits``, ``pass_count``,
-       ``pass_pop``, the record space test) sets ``hold_pop``, which drives
-       133 loads and then steps ``avail`` and the FIFO's count and read
-       pointer, some 20 gates in one cycle
+     - -1.96
+     - ``zcp_lane``: ``lane_pos`` through the pass decision to the FIFO's count and read pointer
+     - pass decision registered
    * - clk
-     - -2.05
-     - ``u_splitter.state`` to ``page_room``, ``rem_room``
-     - ``zcp_splitter``: the state decode (58 loads) feeds the page limit and
-       the compare of the payload and line limits
+     - -1.74
+     - ``zcp_address_gen``: the stream select of the payload size into a 16-bit add
+     - geometry copied into registers at dispatch
    * - clk
-     - -1.83
-     - ``u_splitter.page_number`` to itself
-     - ``zcp_splitter``: the page step and its line-end test
-   * - clk
-     - -1.33
-     - ``u_parser/host_down`` to ``rec_hit_slot``, ``rec_hit_id_bad``
-     - ``zcp_parser``: the context match and replace choice, behind an
-       enable of 35 loads
+     - -1.52
+     - ``zcp_splitter``: a chain of compares of the line, page and packet remainders
+     - limits registered a cycle ahead
    * - clk_h
-     - -0.05
-     - ``u_lane_phase.q`` to ``u_write_master/take_slot``, ``queue_*``
-     - ``zcp_write_master``: the round robin among the lanes' commits and
-       the queue write, within one clk period of the phase register
+     - -0.75
+     - the clk domain reset read as data by 2,341 clk_h flip-flops
+     - one clk_h register takes it first
    * - clk_h
-     - +0.05
-     - ``ar_entry_stream`` to ``ar_sum_low``
-     - ``zcp_miss_handler``: the stream select of ``cfg_pt_base`` feeds the
-       page-table address sum
+     - -0.32
+     - ``zcp_miss_handler``: the page-table base select into the address add
+     - translation settings pass a clk_h register
    * - clk_q
-     - +4.36
-     - ``u_config/cfg_resend_timeout`` to ``u_event_port/timeout_enabled``
-     - ``zcp_event_port``: a plain compare
+     - -0.44
+     - ``zcp_event_port``: the resend period into the timers' reload
+     - period copied into clk_q first
 
-The write master's outputs have 6.4 ns to spare against ``clk_h_out``, the
-event port's 15 ns against ``clk_q_out``, and the ingress stream 2.3 ns.
-
-At four lanes the address generator's divide step is the worst path (from
-``stream_q`` to ``u_address_gen.remainder``). Its three subtractions take
-``line_bytes`` and ``line_triple`` through the stream select on every step,
-so a register that holds the selected stream's values from dispatch on would
-take the select off this path and off the multiply too.
-
-The fixes we suggest to the units' authors:
-
-- ``zcp_lane``: decide ``hold_pop`` a cycle ahead, or register it, so that
-  the FIFO update starts from a flip-flop.
-- ``zcp_splitter``: register the state decode, and compute the minimum of
-  the remainders in the cycle before it is needed.
-- ``zcp_parser``: register the enable of the record update.
-- ``zcp_address_gen``: hold the selected stream's configuration in
-  registers from dispatch on.
-
-What was not checked
---------------------
-
-These runs have no placement, so wire loads are estimates, and the clock
-trees are ideal. Hold was not timed. The equivalence check was run on the
-four-lane main netlist with a stand-in hole map, and passed.
+These runs had no placement, so wire loads were estimates and the clock
+trees ideal. Hold was not timed here.
