@@ -45,8 +45,9 @@ set_input_delay {*}$clk_mean -max $port_budget $clocked_inputs
 set_input_delay {*}$clk_mean -min 0.0 $clocked_inputs
 
 # OUTPUTS
-# clk_h_out and clk_q_out carry clk itself in shift and get no output delay.
-set data_outputs [get_ports {s_axis_* m_axi_* evt_* scan_out*} -filter "direction == output"]
+# clk_h_out and clk_q_out carry clk itself in shift, and are held to the same budget
+# as the data outputs.
+set data_outputs [get_ports {s_axis_* m_axi_* evt_* scan_out* clk_h_out clk_q_out} -filter "direction == output"]
 set_output_delay {*}$clk_mean -max $port_budget $data_outputs
 set_output_delay {*}$clk_mean -min 0.0 $data_outputs
 
