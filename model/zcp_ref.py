@@ -18,7 +18,6 @@ BAD_FLAG = 4
 FAULT = 5
 HOST_RESET = 6
 FORMAT = 7
-ABANDONED = 8
 
 # EVENT TYPES
 FRAME_START = 1
@@ -57,7 +56,7 @@ STREAM_FIELD_MASKS = {
 }
 
 # SIZES
-NUM_LANES = 4                    # the specification's default lane count
+NUM_LANES = 2
 PAGE_BYTES = 4096
 WORD_BYTES = 32
 BEAT_BYTES = 16
@@ -110,16 +109,23 @@ FLAG_DUPLICATE_READS = 1         # a page-table read may repeat one still in fli
 FLAG_RATE_REQUIRED = 2
 FLAG_EXACT_BURSTS = 4
 FLAG_MISALIGNED_FIGURE = 8
+FLAG_BURST_ORDER = 16
 
 NO_KEY = 0xFF
 NO_PREDECESSOR = 0xFFFF
 ALL_BITS = 0xFFFFFFFF
 CONTEXT_BITS = 0x3 << 25
+STREAM_BIT = 1 << 27
+PACKET_ID_BITS = 0x1FFF
 UNBOUNDED = 255
 
 # Events of each reset-free gap: beats give a lower bound on clk cycles, and a
 # timer expiry is only trusted this many cycles after it could first happen.
 RESEND_SLACK_CYCLES = 800
+
+# Packets whose header reached the parser before a PCIe reset crossed its
+# synchronizer are lost in the lanes and not counted as HOST_RESET drops.
+HOST_RESET_COUNT_SLACK = 2
 
 
 def event_frame_start(stream, context, block):
@@ -420,8 +426,9 @@ def strobe_mask(word_address, low, high):
 # EXPECTED EVENTS
 
 class ExpectedEvent:
-    def __init__(self, word, mask, key, predecessor, minimum, maximum, lossy, check_address):
+    def __init__(self, word, mask, key, predecessor, minimum, maximum, lossy, check_address, id_low=None):
         self.word = word
+        self.id_low = id_low
         self.mask = mask
         self.key = key
         self.predecessor = predecessor
@@ -438,13 +445,16 @@ class EventLog:
         self.lossy_count = 0
 
     def raise_event(self, word, key=NO_KEY, predecessor=NO_PREDECESSOR, optional=False,
-                    mask=ALL_BITS, maximum=1, check_address=0):
+                    mask=ALL_BITS, maximum=1, check_address=0, id_low=None):
         minimum = 0 if optional else 1
         lossy = self.lossy
         if lossy:
             self.lossy_count += 1
             minimum = 0
-        self.entries.append(ExpectedEvent(word, mask, key, predecessor, minimum, maximum, lossy, check_address))
+        if id_low is not None:
+            mask &= ~PACKET_ID_BITS
+        self.entries.append(ExpectedEvent(word, mask, key, predecessor, minimum, maximum, lossy, check_address,
+                                          id_low))
         return len(self.entries) - 1
 
     def make_optional(self):
@@ -520,8 +530,10 @@ class ZcpModel:
         self.bind_counter = 0
         self.clock = 0
         self.host_in_reset = False
+        self.host_reset_drops = 0
         self.events_in_reset = False
         self.lossy_kept = 0
+        self.placed_packets = 0
 
     # STIMULUS
 
@@ -554,7 +566,13 @@ class ZcpModel:
 
     def wait_reset(self, settle=48):
         self.emit(OP_WAIT_RESET, settle)
+        if self.host_in_reset and self.host_reset_drops:
+            count = self.host_reset_drops
+            low = max(1, count - HOST_RESET_COUNT_SLACK)
+            self.events.raise_event(event_drop(0, 3, HOST_RESET, count), mask=ALL_BITS & ~STREAM_BIT,
+                                    optional=self.events_in_reset, id_low=low)
         self.host_in_reset = False
+        self.host_reset_drops = 0
         self.events_in_reset = False
 
     def mark(self, end):
@@ -626,12 +644,15 @@ class ZcpModel:
 
     def receive(self, packet):
         stream = packet.stream
+        if self.host_in_reset:
+            self.host_reset_drops += 1
+            return
         if not self.registers.enabled(stream):
             self.drop(stream, None, NO_CONTEXT, packet.packet_id)
             return
-        if self.host_in_reset:
-            self.events.raise_event(event_drop(stream, 0, HOST_RESET, packet.packet_id), optional=True,
-                                    mask=ALL_BITS & ~CONTEXT_BITS)
+        if packet.fmt not in (FORMAT_LEADER, FORMAT_TRAILER, FORMAT_PAYLOAD):
+            self.drop(stream, self.live_context(stream, packet.block), FORMAT, packet.packet_id,
+                      mask=ALL_BITS & ~CONTEXT_BITS)
             return
         context = self.find_context(stream, packet.block)
         if context is None:
@@ -642,17 +663,21 @@ class ZcpModel:
             self.leader_or_trailer(context, packet, 0)
         elif packet.fmt == FORMAT_TRAILER:
             self.leader_or_trailer(context, packet, context.count + 1)
-        elif packet.fmt == FORMAT_PAYLOAD:
-            self.payload(context, packet)
         else:
-            self.drop(stream, context, FORMAT, packet.packet_id, mask=ALL_BITS & ~CONTEXT_BITS)
+            self.payload(context, packet)
+
+    def live_context(self, stream, block):
+        for context in self.contexts[stream]:
+            if context.state == "live" and context.block == block:
+                return context
+        return None
 
     def find_context(self, stream, block):
         """The live context of the block, None for an ended block, or a new binding."""
         contexts = self.contexts[stream]
-        for context in contexts:
-            if context.state == "live" and context.block == block:
-                return context
+        live = self.live_context(stream, block)
+        if live is not None:
+            return live
         for context in contexts:
             if context.state == "ended" and context.block == block:
                 return None
@@ -741,7 +766,10 @@ class ZcpModel:
             return
         runs = physical_runs(placement)
         bursts = split_bursts(runs)
-        self.image.bursts.extend(bursts)
+        instance = self.placed_packets & 0xFFFF
+        self.placed_packets += 1
+        self.image.bursts.extend((address, instance, index, length, first, last)
+                                 for index, (address, length, first, last) in enumerate(bursts))
         for burst in bursts:
             page = burst[0] & ~(PAGE_BYTES - 1)
             if self.b_error_pages.get(page, 0) > 0:
@@ -813,26 +841,17 @@ class ZcpModel:
             for stream in (0, 1):
                 for context in self.contexts[stream]:
                     if context.state == "live":
-                        self.abandon_payloads(context)
                         self.retire(context)
             self.forget_contexts()
             self.image.make_uncertain()
         elif kind == "pcie":
-            for stream in (0, 1):
-                for context in self.contexts[stream]:
-                    if context.state == "live":
-                        self.abandon_payloads(context)
             self.forget_contexts()
             self.image.make_uncertain()
             self.host_in_reset = True
+            self.host_reset_drops = 0
         elif kind == "mgmt":
             self.events.make_optional()
             self.events_in_reset = True
-
-    def abandon_payloads(self, context):
-        for packet_id in range(1, context.count + 1):
-            word = event_drop(context.stream, context.number, ABANDONED, packet_id)
-            self.events.raise_event(word, optional=True, mask=ALL_BITS & ~CONTEXT_BITS)
 
     def forget_contexts(self):
         for stream in (0, 1):
@@ -844,7 +863,7 @@ class ZcpModel:
         os.makedirs(directory, exist_ok=True)
         entries = self.image.word_entries()
         preload = sorted(self.page_table_preload.items())
-        bursts = self.image.bursts if self.flags & FLAG_EXACT_BURSTS else []
+        bursts = self.image.bursts if self.flags & (FLAG_EXACT_BURSTS | FLAG_BURST_ORDER) else []
         regions = sorted(self.table_regions)
         config = [0] * 64
         config[0] = len(self.stimulus)
@@ -870,14 +889,21 @@ class ZcpModel:
                    for word, segment, final, allow, data in entries], 104)
         write_hex(os.path.join(directory, "evt.hex"),
                   [(entry.check_address << 128) | (int(entry.lossy) << 120) | (entry.predecessor << 104)
-                   | (entry.key << 96) | (entry.minimum << 88) | (entry.maximum << 80) | (entry.mask << 32)
-                   | entry.word for entry in self.events.entries], 48)
+                   | (entry.key << 96) | (entry.minimum << 88) | (entry.maximum << 80) | event_range(entry)
+                   | (entry.mask << 32) | entry.word for entry in self.events.entries], 48)
         write_hex(os.path.join(directory, "pt.hex"),
                   [(errors << 152) | (delay << 128) | (address << 64) | value
                    for address, (value, errors, delay) in preload], 40)
         write_hex(os.path.join(directory, "burst.hex"),
-                  [(address << 96) | (length << 64) | (first << 32) | last
-                   for address, length, first, last in bursts], 40)
+                  [(address << 96) | (instance << 80) | (index << 72) | (length << 64) | (first << 32) | last
+                   for address, instance, index, length, first, last in bursts], 40)
+
+
+def event_range(entry):
+    """Bits 79:64 of an event line: a lower bound for the packet-ID field, enabled by bit 77."""
+    if entry.id_low is None:
+        return 0
+    return ((1 << 13) | (entry.id_low & PACKET_ID_BITS)) << 64
 
 
 def physical_runs(placement):
@@ -962,6 +988,10 @@ class CaseBuilder(ZcpModel):
             self.send(packet)
 
 
+def round_up(value, unit):
+    return -(-value // unit) * unit
+
+
 def interleave(first, second):
     merged = []
     for index in range(max(len(first), len(second))):
@@ -989,20 +1019,29 @@ def case_workload():
     case = CaseBuilder("workload", 11)
     case.flags = FLAG_RATE_REQUIRED | FLAG_EXACT_BURSTS
     case.watchdog_cycles = 120000
-    payload = 1024 // NUM_LANES
-    geometry_0 = dict(width=1024, height=72, bytes_per_pixel=1, stride=1024, payload_size=payload,
-                      packet_count=300, buffer_base=0x0010_0000, chunk_base=0x0040_0000)
+
+    # FULL-RATE GEOMETRY
+    # The payload is the smallest multiple of 32 at or above 1,024 / NUM_LANES.
+    # Stream 0 ends its image in the middle of a page and its chunk region
+    # starts there. Stream 1 has one 4 KB line on every second page, so only
+    # the STRIDE read-ahead reaches the next line, and its chunk region takes
+    # the padding page after the last line.
+    payload = round_up(round_up(1024, NUM_LANES) // NUM_LANES, WORD_BYTES)
+    geometry_0 = dict(width=1024, height=70, bytes_per_pixel=1, stride=1024, payload_size=payload,
+                      packet_count=146, buffer_base=0x0010_0000, chunk_base=0x0011_1800)
     geometry_1 = dict(width=1024, height=36, bytes_per_pixel=4, stride=8192, payload_size=payload,
-                      packet_count=580, buffer_base=0x0100_0000, chunk_base=0x0300_0000)
+                      packet_count=290, buffer_base=0x0100_0000, chunk_base=0x0104_7000)
     case.map_frame(0, PT_BASE_0, **geometry_0)
     case.map_frame(1, PT_BASE_1, **geometry_1)
     standard_setup(case, [
         case.configure_stream(0, pt_base=PT_BASE_0, pt_length=PT_LENGTH_DEFAULT, **geometry_0),
         case.configure_stream(1, pt_base=PT_BASE_1, pt_length=PT_LENGTH_DEFAULT, **geometry_1)])
+
+    # SUSTAINED TRAFFIC
     stream_0 = []
     for frame in range(2):
-        stream_0 += case.frame_packets(0, 0x0100 + frame, 300, payload)
-    stream_1 = case.frame_packets(1, 0x0123_4567_0000_2000, 580, payload, extended=True)
+        stream_0 += case.frame_packets(0, 0x0100 + frame, geometry_0["packet_count"], payload)
+    stream_1 = case.frame_packets(1, 0x0123_4567_0000_2000, geometry_1["packet_count"], payload, extended=True)
     traffic = interleave(stream_0, stream_1)
     window_start = 120
     window_end = len(traffic) - 40
@@ -1012,6 +1051,8 @@ def case_workload():
         if index == window_end:
             case.mark(True)
         case.send(packet)
+
+    # SHORT TAIL
     case.write_registers([(STREAM_REGISTER_BASE[0] + PACKET_COUNT, 16),
                           (STREAM_REGISTER_BASE[1] + PACKET_COUNT, 12)])
     tail_0 = case.frame_packets(0, 0x0102, 16, payload, last_size=200)
@@ -1022,7 +1063,7 @@ def case_workload():
 
 def case_misaligned():
     case = CaseBuilder("misaligned", 12)
-    case.flags = FLAG_MISALIGNED_FIGURE
+    case.flags = FLAG_MISALIGNED_FIGURE | FLAG_BURST_ORDER
     case.watchdog_cycles = 80000
     geometry_0 = dict(width=1000, height=64, bytes_per_pixel=1, stride=1024, payload_size=256,
                       packet_count=260, buffer_base=0x0020_0000, chunk_base=0x0060_0000)
@@ -1047,6 +1088,7 @@ def case_misaligned():
 
 def case_backpressure():
     case = CaseBuilder("backpressure", 13)
+    case.flags = FLAG_BURST_ORDER
     case.watchdog_cycles = 150000
     for knob, value in ((KNOB_AW_READY, 45), (KNOB_W_READY, 55), (KNOB_B_DELAY, 24), (KNOB_AR_READY, 40),
                         (KNOB_R_VALID, 50), (KNOB_READ_LATENCY, 20), (KNOB_READ_JITTER, 120),
@@ -1132,6 +1174,7 @@ def reset_case(kind):
 def case_directed_placement():
     """Image end into the chunk, late resend into the older frame, barriers, duplicates."""
     case = CaseBuilder("placement", 31)
+    case.flags = FLAG_BURST_ORDER
     case.watchdog_cycles = 120000
     pt_length = PT_LENGTH_DEFAULT
 

@@ -40,6 +40,7 @@ module zcp_tb;
   localparam int FLAG_RATE_REQUIRED = 2;
   localparam int FLAG_EXACT_BURSTS = 4;
   localparam int FLAG_MISALIGNED_FIGURE = 8;
+  localparam int FLAG_BURST_ORDER = 16;
 
   localparam int RESET_POR = 0;
   localparam int RESET_MAC = 1;
@@ -49,6 +50,7 @@ module zcp_tb;
   localparam int NO_KEY = 8'hFF;
   localparam int NO_PREDECESSOR = 16'hFFFF;
   localparam logic [31:0] CONTEXT_BITS = 32'h0600_0000;
+  localparam int FIRST_CLOCK_EDGE = 4;   // clk edge of the first clk_h and clk_q rise after por_n
 
   // Ports of a domain in reset are judged only after this many clk cycles,
   // because the assertion passes through the domain's synchronizer.
@@ -231,7 +233,15 @@ module zcp_tb;
   bit           host_acked   [longint];
   int           mem_first    [longint];
   int           mem_layers   [longint];
-  int           burst_expected [string];
+
+  // REFERENCE BURSTS
+  // Entries with one key are chained in the model's order and taken from the head.
+  int           burst_head     [string];
+  int           burst_tail     [string];
+  int           burst_link     [0:BURST_MAX-1];
+  int           burst_packet   [0:BURST_MAX-1];   // placed packet, numbered by the model
+  int           burst_position [0:BURST_MAX-1];   // burst number inside its packet
+  int           packet_next_burst [int];
 
   function automatic bit byte_allowed(input longint word, input int lane, input logic [7:0] value,
                                       output bit segment_start);
@@ -282,6 +292,22 @@ module zcp_tb;
   int       b_error_count [longint];
   longint   bursts_written;
   longint   bursts_unmatched;
+  longint   bursts_ordered;
+
+  // The bursts of one packet must leave in address order. A burst that is
+  // never issued is left to the end-of-run check, so only a step back fails.
+  function automatic void check_burst_order(input logic [63:0] address, input int entry);
+    int packet;
+    int due;
+    packet = burst_packet[entry];
+    due = packet_next_burst.exists(packet) ? packet_next_burst[packet] : 0;
+    if (burst_position[entry] < due)
+      fail($sformatf("burst at %016h is burst %0d of its packet but follows burst %0d", address,
+                     burst_position[entry], due - 1));
+    else
+      packet_next_burst[packet] = burst_position[entry] + 1;
+    bursts_ordered++;
+  endfunction
 
   function automatic void check_burst(input aw_beat_t aw, input w_beat_t beats [$]);
     longint word;
@@ -292,6 +318,7 @@ module zcp_tb;
     logic [7:0] value;
     string key;
     int last_index;
+    int entry;
 
     // PROTOCOL
     if (aw.addr[4:0] != 5'd0)
@@ -342,11 +369,13 @@ module zcp_tb;
       fail($sformatf("burst at %016h carries no strobe", aw.addr));
 
     // REFERENCE BURSTS
-    if (case_flags & FLAG_EXACT_BURSTS) begin
+    if (case_flags & (FLAG_EXACT_BURSTS | FLAG_BURST_ORDER)) begin
       key = $sformatf("%016h_%02h_%08h_%08h", aw.addr, aw.len, beats[0].strb, beats[last_index].strb);
-      if (burst_expected.exists(key) && burst_expected[key] > 0) begin
-        burst_expected[key]--;
-      end else begin
+      if (burst_head.exists(key) && burst_head[key] >= 0) begin
+        entry = burst_head[key];
+        burst_head[key] = burst_link[entry];
+        check_burst_order(aw.addr, entry);
+      end else if (case_flags & FLAG_EXACT_BURSTS) begin
         bursts_unmatched++;
         fail($sformatf("burst %s is not one of the reference bursts", key));
       end
@@ -471,6 +500,8 @@ module zcp_tb;
   int          evt_max   [0:EVT_MAX-1];
   int          evt_pred  [0:EVT_MAX-1];
   bit          evt_lossy [0:EVT_MAX-1];
+  bit          evt_ranged [0:EVT_MAX-1];   // packet-ID field from evt_low up to the word's own
+  logic [12:0] evt_low   [0:EVT_MAX-1];
   longint      evt_check [0:EVT_MAX-1];
   int          evt_hits  [0:EVT_MAX-1];
   int          key_context [0:255];
@@ -507,6 +538,8 @@ module zcp_tb;
       if (key != NO_KEY)
         compare_mask = compare_mask & ~CONTEXT_BITS;
       if ((word & compare_mask) != (evt_word[index] & compare_mask))
+        continue;
+      if (evt_ranged[index] && (word[12:0] < evt_low[index] || word[12:0] > evt_word[index][12:0]))
         continue;
       if (evt_pred[index] != NO_PREDECESSOR && evt_min[evt_pred[index]] > 0 && evt_hits[evt_pred[index]] == 0)
         continue;
@@ -701,6 +734,8 @@ module zcp_tb;
       evt_key[index] = int'(event_line[103:96]);
       evt_pred[index] = int'(event_line[119:104]);
       evt_lossy[index] = event_line[120];
+      evt_ranged[index] = event_line[77];
+      evt_low[index] = event_line[76:64];
       evt_check[index] = longint'(event_line[191:128]);
       evt_hits[index] = 0;
     end
@@ -724,10 +759,14 @@ module zcp_tb;
       string key;
       line = burst_file[index];
       key = $sformatf("%016h_%02h_%08h_%08h", line[159:96], line[71:64], line[63:32], line[31:0]);
-      if (burst_expected.exists(key))
-        burst_expected[key] = burst_expected[key] + 1;
+      burst_packet[index] = int'(line[95:80]);
+      burst_position[index] = int'(line[79:72]);
+      burst_link[index] = -1;
+      if (burst_head.exists(key) && burst_head[key] >= 0)
+        burst_link[burst_tail[key]] = index;
       else
-        burst_expected[key] = 1;
+        burst_head[key] = index;
+      burst_tail[key] = index;
     end
 
     $display("NOTE case %s: %0d stimulus lines, %0d memory entries, %0d events, %0d table words",
@@ -795,6 +834,7 @@ module zcp_tb;
     reads_issued = 0;
     bursts_written = 0;
     bursts_unmatched = 0;
+    bursts_ordered = 0;
     lossy_hits = 0;
     lost_sum = 0;
     events_received = 0;
@@ -863,6 +903,12 @@ module zcp_tb;
     end
   endfunction
 
+  // The partner on a port shares the domain's reset pin, so it offers nothing
+  // while the pin is low.
+  function automatic bit partner_in_reset(input int domain);
+    return reset_active && (reset_kind == RESET_POR || reset_kind == domain);
+  endfunction
+
   function automatic bit domain_in_reset(input int domain);
     if (!reset_active || reset_elapsed < RESET_GRACE_CYCLES)
       return 1'b0;
@@ -881,9 +927,9 @@ module zcp_tb;
   endfunction
 
   // CLOCK PHASES
-  // After por_n is released, clk rising edge 2 raises clk_h and clk_q together,
-  // clk_h then rises every second clk edge and clk_q every fourth. A wrong phase
-  // is reported once for each release.
+  // After por_n is released, clk_h and clk_q first rise together with clk edge
+  // FIRST_CLOCK_EDGE, then clk_h rises every second clk edge and clk_q every
+  // fourth. A wrong phase is reported once for each release.
   function automatic void check_clock_phase(input bit h_edge, input bit q_edge);
     bit expect_h;
     bit expect_q;
@@ -896,9 +942,9 @@ module zcp_tb;
     end
     if (h_edge && first_h_edge < 0) begin
       first_h_edge = por_edges;
-      if (first_h_edge != 2 || !q_edge) begin
-        fail($sformatf("first clk_h_out rise at clk edge %0d after por_n release, clk_q_out rising with it: %0d, expected edge 2 for both",
-                       first_h_edge, q_edge));
+      if (first_h_edge != FIRST_CLOCK_EDGE || !q_edge) begin
+        fail($sformatf("first clk_h_out rise at clk edge %0d after por_n release, clk_q_out rising with it: %0d, expected edge %0d for both",
+                       first_h_edge, q_edge, FIRST_CLOCK_EDGE));
         phase_reported = 1'b1;
       end
     end
@@ -962,6 +1008,8 @@ module zcp_tb;
       argument = line[155:128];
       case (op)
         OP_BEAT: begin
+          if (partner_in_reset(RESET_MAC))
+            return;
           if (knob[KNOB_INGRESS_GAP] != 0 && chance(knob[KNOB_INGRESS_GAP]))
             return;
           present_beat(line);
@@ -1090,6 +1138,12 @@ module zcp_tb;
     end
     step_waits();
     advance_stimulus();
+
+    // A beat withdrawn at a MAC reset is offered again once the pin is high.
+    if (partner_in_reset(RESET_MAC))
+      s_axis_tvalid = 1'b0;
+    else if (beat_presented)
+      s_axis_tvalid = 1'b1;
   endfunction
 
   // WRITE AND READ SLAVES, ONE CLK_H EDGE
@@ -1137,11 +1191,15 @@ module zcp_tb;
     m_axi_wr_awready = force_ready || chance(knob[KNOB_AW_READY]);
     m_axi_wr_wready = force_ready || chance(knob[KNOB_W_READY]);
     m_axi_rd_arready = force_ready || chance(knob[KNOB_AR_READY]);
-    if (!m_axi_wr_bvalid && b_queue.size() > 0 && b_queue[0].due <= h_cycle) begin
+    if (partner_in_reset(RESET_PCIE)) begin
+      m_axi_wr_bvalid = 1'b0;
+      m_axi_rd_rvalid = 1'b0;
+      r_pending_index = -1;
+    end else if (!m_axi_wr_bvalid && b_queue.size() > 0 && b_queue[0].due <= h_cycle) begin
       m_axi_wr_bvalid = 1'b1;
       m_axi_wr_bresp = b_queue[0].resp;
     end
-    if (!m_axi_rd_rvalid && (force_ready || chance(knob[KNOB_R_VALID]))) begin
+    if (!m_axi_rd_rvalid && !partner_in_reset(RESET_PCIE) && (force_ready || chance(knob[KNOB_R_VALID]))) begin
       r_pending_index = pick_read();
       if (r_pending_index >= 0) begin
         read = reads[r_pending_index];
@@ -1192,8 +1250,13 @@ module zcp_tb;
 
   function automatic void check_events();
     for (int index = 0; index < evt_count; index++)
-      if (evt_hits[index] < evt_min[index])
-        fail($sformatf("missing event %08h: %s", evt_word[index], event_text(evt_word[index])));
+      if (evt_hits[index] < evt_min[index]) begin
+        if (evt_ranged[index])
+          fail($sformatf("missing event %08h: %s, packet field %0d to %0d", evt_word[index],
+                         event_text(evt_word[index]), evt_low[index], evt_word[index][12:0]));
+        else
+          fail($sformatf("missing event %08h: %s", evt_word[index], event_text(evt_word[index])));
+      end
     if (lossy_total > 0) begin
       $display("NOTE event overflow: %0d kept, %0d counted lost, %0d raised", lossy_hits, lost_sum, lossy_total);
       if (lossy_hits != lossy_kept)
@@ -1208,9 +1271,9 @@ module zcp_tb;
     left = 0;
     if (!(case_flags & FLAG_EXACT_BURSTS))
       return;
-    foreach (burst_expected[key])
-      if (burst_expected[key] > 0) begin
-        left += burst_expected[key];
+    foreach (burst_head[key])
+      for (int entry = burst_head[key]; entry >= 0; entry = burst_link[entry]) begin
+        left++;
         if (left <= 4)
           fail($sformatf("reference burst %s was never written", key));
       end
@@ -1249,6 +1312,8 @@ module zcp_tb;
     report_rate();
     $display("NOTE %0d beats accepted, %0d bursts written, %0d page-table reads, %0d events",
              beats_accepted, bursts_written, reads_issued, events_received);
+    if (case_flags & (FLAG_EXACT_BURSTS | FLAG_BURST_ORDER))
+      $display("NOTE %0d of %0d reference bursts matched and checked for order", bursts_ordered, burst_count);
     $display("FIGURE cycles %0d", cycle);
   endfunction
 
