@@ -1,0 +1,63 @@
+include = "signoff/oswego_zcp.limits.toml"
+design = "design.json"
+patience = 3
+
+[vars]
+synth_dir = "build/synth"
+layout_dir = "build/pnr"
+
+[files]
+synth = "$synth_dir/oswego_zcp.v"
+def = "$layout_dir/final.def"
+gds = "$layout_dir/final.gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+
+# The layout reads copies of the kit's LEFs with antenna gate areas on the inputs.
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "$layout_dir/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$layout_dir/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["por_n"]
+modes = ["func"]
+reason = "power-on reset, asserted at once and released through a two-flop chain in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mac_rst_n", "pcie_rst_n", "mgmt_rst_n"]
+modes = ["func"]
+reason = "domain resets from outside, synchronized on both edges in their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["por_n", "mac_rst_n", "pcie_rst_n", "mgmt_rst_n"]
+modes = ["shift"]
+reason = "in shift mode every flop is reset from the por_n pin alone and the tester holds it high"
