@@ -518,7 +518,7 @@ module zcp_miss_handler #(
   end
 
   // READ CHECKS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n && read_take) begin
       assert (entry_valid[m_axi_rd_rid] && !entry_pending[m_axi_rd_rid]);
     end

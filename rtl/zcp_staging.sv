@@ -241,7 +241,7 @@ module zcp_staging #(
   end
 
   // OWNERSHIP CHECKS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n && rst_c_n) begin
       if (take_valid) begin
         assert (owner[take_slot] == OWNER_LANE);
