@@ -110,8 +110,12 @@ Parser to lanes (clk)
 ``dsp_stream``, ``dsp_ctx`` (context 0 to 2), ``dsp_pid``, ``dsp_offset``
 (byte position of the first payload byte in the first beat that follows),
 ``dsp_buffer_base`` and ``dsp_chunk_base`` (the context's bound bases). The
-lane's ``busy`` rises in the next cycle and falls when the lane has reported
-the packet on ``hs``.
+lane's ``busy`` rises in the next cycle and falls once the lane has no more
+work for the packet but what its own output registers hold: when it loads the
+final ``hs`` word, or earlier, when the packet's last staging word is loaded
+and that burst is the only one left, with its page translated and the check
+answered. The lane then takes the next packet while the last write, commit
+and final word go out on their usual edges.
 
 The beats follow on ``bt_valid[i]``/``bt_ready[i]`` with the shared
 ``bt_data``, ``bt_keep``, ``bt_last`` and ``bt_bad`` (the bad flag of the last

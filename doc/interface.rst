@@ -219,7 +219,9 @@ All of them reset to 0 on ``por_n`` and on ``mac_rst_n``, so the host writes
 the configuration again after a MAC reset. A register-write packet is a
 barrier: it is held at the parser until every lane and the translation cache
 have finished the packets ahead of it, then its writes take effect in order,
-and the packets behind it see the new values.
+and the packets behind it see the new values. A lane counts as finished once
+only its last staging write, commit and final word remain, since none of
+them reads a register.
 
 .. list-table:: Global registers
    :header-rows: 1

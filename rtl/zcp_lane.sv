@@ -82,7 +82,7 @@ module zcp_lane (
   logic sink;
   logic gate_enable;
 
-  assign gate_enable = dsp_valid || busy || sink;
+  assign gate_enable = dsp_valid || busy || sink || ended || hs_valid || hs_wait;
 
   zcp_clock_gate u_clock_gate (
     .clk     (clk),
@@ -101,6 +101,13 @@ module zcp_lane (
   logic        start_q;
   logic        abandon;
   logic        finish;
+  logic        final_load;
+  logic        word_end;
+  logic        packet_end;
+  logic        ended;
+  logic        tail_write;               // last word of an ended packet not yet in staging
+  logic        tail_fill;
+  logic        hs_wait;                  // final word held until the last commit is taken
   logic        last_received;
   logic        first_beat;
   logic        first_burst;
@@ -153,9 +160,13 @@ module zcp_lane (
   assign xl_accept = h_tick && xl_req_valid && xl_req_ready;
   assign chk_hit = h_tick && chk_valid && busy;
 
-  // A host reset ends the packet at once and without a final word.
+  // A host reset ends the packet at once and without a final word. A packet
+  // otherwise ends when its final word is loaded, and the word then waits in
+  // its own register while the lane takes the next packet. busy falls on that
+  // edge, but the packet state is cleared one cycle later to keep the end
+  // decision off the wide clear. No dispatch can come before then.
   assign abandon = busy && !rst_h_n;
-  assign finish = abandon || hs_done;
+  assign finish = abandon || ended;
 
   // DISPATCH
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -178,7 +189,7 @@ module zcp_lane (
         offset_q <= dsp_offset;
         buffer_base_q <= dsp_buffer_base;
         chunk_base_q <= dsp_chunk_base;
-      end else if (finish) begin
+      end else if (abandon || packet_end) begin
         busy <= 1'b0;
       end
     end
@@ -208,7 +219,7 @@ module zcp_lane (
       last_received <= 1'b0;
       bad_received <= 1'b0;
       sink <= !last_received && !(beat_accept && bt_last);
-    end else if (hs_done) begin
+    end else if (ended) begin
       last_received <= 1'b0;
       bad_received <= 1'b0;
     end else if (beat_accept && bt_last) begin
@@ -717,7 +728,7 @@ module zcp_lane (
       o_index <= '0;
       o_last <= 1'b0;
       o_rec <= '0;
-    end else if (finish) begin
+    end else if (!rst_h_n) begin
       sw_valid <= 1'b0;
       o_has_slot <= 1'b0;
     end else begin
@@ -734,8 +745,14 @@ module zcp_lane (
       end else if (sw_accept) begin
         sw_valid <= 1'b0;
       end
-      if (dropping) begin
+      if (dropping || ended) begin
         o_has_slot <= 1'b0;
+      end
+
+      // The word left behind by an ended packet must not mark a record of
+      // the next one when staging takes it.
+      if (ended) begin
+        o_last <= 1'b0;
       end
     end
   end
@@ -828,25 +845,31 @@ module zcp_lane (
       cm_word <= '0;
       cm_first_offset <= '0;
       cm_last_offset <= '0;
-    end else if (finish) begin
+      cm_ctx <= '0;
+    end else if (!rst_h_n) begin
       cm_valid <= 1'b0;
-    end else if (cm_load) begin
-      cm_valid <= 1'b1;
-      cm_slot <= rec_slot[commit_index];
-      cm_len <= rec_len[commit_index];
-      cm_word <= rec_word[commit_index];
-      cm_first_offset <= rec_first[commit_index];
-      cm_last_offset <= rec_last[commit_index];
-      if (rec_new_page[commit_index]) begin
-        cm_ppn <= page_ppn[page_pop_ptr[0]];
+    end else begin
+      if (cm_load || (tail_write && sw_accept)) begin
+        cm_valid <= 1'b1;
+      end else if (cm_accept) begin
+        cm_valid <= 1'b0;
       end
-    end else if (cm_accept) begin
-      cm_valid <= 1'b0;
+
+      if (cm_load || tail_fill) begin
+        cm_slot <= rec_slot[commit_index];
+        cm_len <= rec_len[commit_index];
+        cm_word <= rec_word[commit_index];
+        cm_first_offset <= rec_first[commit_index];
+        cm_last_offset <= rec_last[commit_index];
+        cm_ctx <= {stream_q, ctx_q};
+        if (rec_new_page[commit_index]) begin
+          cm_ppn <= page_ppn[page_pop_ptr[0]];
+        end
+      end
     end
   end
 
   assign cm_addr = {cm_ppn, cm_word};
-  assign cm_ctx = {stream_q, ctx_q};
 
   // The write master strobes a one-word burst with the last mask alone, so
   // both masks hold the first and the last offset for such a burst.
@@ -1005,20 +1028,73 @@ module zcp_lane (
   assign good_end = !dropping && data_done && records_empty && requests_idle && chk_done && !chk_is_dup;
   assign drop_end = dropping && last_received && chk_done && cm_idle && requests_idle && !xl_wanted;
 
+  assign final_load = h_tick && busy && rst_h_n && !hs_valid && !hs_wait && (good_end || drop_end);
+
+  // EARLY END AT THE LAST WORD
+  // A good packet whose last burst is the only one left also ends when that
+  // burst's last word goes to the staging register. The word, its commit and
+  // the final word then follow on the same edges as before, from their own
+  // registers, while the lane already takes the next packet.
+  logic tail_ready;
+
+  assign tail_ready = data_done && !burst_open && (rec_open_ptr == rec_word_ptr + 1'b1) && (rec_commit_ptr == rec_word_ptr)
+                      && !cm_valid && chk_done && !chk_is_dup && (page_xl_ptr == page_push_ptr) && !xl_req_valid && !xl_open
+                      && !sa_valid && !sf_valid && (!spare_valid || !o_has_slot);
+  assign word_end = word_take && word_last && !word_empty && tail_ready && rst_h_n && !hs_valid && !hs_wait;
+  assign packet_end = final_load || word_end;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      ended <= 1'b0;
+    end else begin
+      ended <= packet_end;
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_write <= 1'b0;
+      tail_fill <= 1'b0;
+      hs_wait <= 1'b0;
+    end else if (!rst_h_n) begin
+      tail_write <= 1'b0;
+      tail_fill <= 1'b0;
+      hs_wait <= 1'b0;
+    end else begin
+      tail_fill <= word_end;
+      if (word_end) begin
+        tail_write <= 1'b1;
+      end else if (sw_accept) begin
+        tail_write <= 1'b0;
+      end
+      if (word_end) begin
+        hs_wait <= 1'b1;
+      end else if (cm_accept) begin
+        hs_wait <= 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       hs_valid <= 1'b0;
       hs_code <= 3'(zcp_pkg::DROP_NONE);
-    end else if (finish) begin
+      hs_ctx <= '0;
+      hs_pid <= '0;
+    end else if (!rst_h_n) begin
       hs_valid <= 1'b0;
-    end else if (h_tick && busy && !hs_valid && (good_end || drop_end)) begin
-      hs_valid <= 1'b1;
+    end else if (packet_end) begin
+      hs_valid <= final_load;
       hs_code <= drop_code;
+      hs_ctx <= {stream_q, ctx_q};
+      hs_pid <= pid_q;
+    end else if (hs_wait && cm_accept) begin
+      hs_valid <= 1'b1;
+    end else if (hs_done) begin
+      hs_valid <= 1'b0;
     end
   end
 
-  assign hs_ctx = {stream_q, ctx_q};
-  assign hs_pid = pid_q;
   assign hs_reason = {1'b0, hs_code};
 
 endmodule
