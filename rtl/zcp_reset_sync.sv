@@ -28,10 +28,14 @@ module zcp_reset_sync #(
   end
 
   // LOCAL RESET, BOTH EDGES SYNCHRONIZED
-  always_ff @(posedge clk or negedge por_n) begin
-    if (!por_n) begin
-      local_meta <= 1'b0;
-      local_sync <= 1'b0;
+  // Everything but the first chain is cleared by its output, which falls with
+  // por_n at once, so the raw pin reaches that chain alone. The local chain
+  // starts high, since the power-on reset and the stretch already hold the
+  // domain, so that it adds no delay after por_n.
+  always_ff @(posedge clk or negedge por_sync) begin
+    if (!por_sync) begin
+      local_meta <= 1'b1;
+      local_sync <= 1'b1;
     end else begin
       local_meta <= local_rst_n;
       local_sync <= local_meta;
@@ -39,8 +43,8 @@ module zcp_reset_sync #(
   end
 
   // Stretch the local reset so that every partner domain sees it.
-  always_ff @(posedge clk or negedge por_n) begin
-    if (!por_n) begin
+  always_ff @(posedge clk or negedge por_sync) begin
+    if (!por_sync) begin
       hold <= 4'(STRETCH);
     end else if (!local_sync) begin
       hold <= 4'(STRETCH);
@@ -49,11 +53,11 @@ module zcp_reset_sync #(
     end
   end
 
-  always_ff @(posedge clk or negedge por_n) begin
-    if (!por_n) begin
+  always_ff @(posedge clk or negedge por_sync) begin
+    if (!por_sync) begin
       rst_reg <= 1'b0;
     end else begin
-      rst_reg <= por_sync && local_sync && (hold == 4'd0);
+      rst_reg <= local_sync && (hold == 4'd0);
     end
   end
 

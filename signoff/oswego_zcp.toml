@@ -55,9 +55,3 @@ scheme = "synchroniser"
 from = ["mac_rst_n", "pcie_rst_n", "mgmt_rst_n"]
 modes = ["func"]
 reason = "domain resets from outside, synchronized on both edges in their own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["por_n", "mac_rst_n", "pcie_rst_n", "mgmt_rst_n"]
-modes = ["shift"]
-reason = "in shift mode every flop is reset from the por_n pin alone and the tester holds it high"
