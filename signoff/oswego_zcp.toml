@@ -55,3 +55,15 @@ scheme = "synchroniser"
 from = ["mac_rst_n", "pcie_rst_n", "mgmt_rst_n"]
 modes = ["func"]
 reason = "domain resets from outside, synchronized on both edges in their own domain"
+
+# STRUCTURE
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_rd_arburst", "m_axi_rd_arlen", "m_axi_rd_arsize", "m_axi_wr_awburst", "m_axi_wr_awsize"]
+reason = "every page-table read is one INCR beat of 8 bytes and every write an INCR burst of 32-byte beats, so these AXI fields are fixed"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rd_rdata[1]", "m_axi_rd_rdata[2]", "m_axi_rd_rdata[3]", "m_axi_rd_rdata[4]", "m_axi_rd_rdata[5]", "m_axi_rd_rdata[6]", "m_axi_rd_rdata[7]", "m_axi_rd_rdata[8]", "m_axi_rd_rdata[9]", "m_axi_rd_rdata[10]", "m_axi_rd_rdata[11]", "m_axi_rd_rlast"]
+reason = "bits 11:1 of a page-table entry are not used, and every read is one beat, so rlast carries nothing"
