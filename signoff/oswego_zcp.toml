@@ -67,3 +67,9 @@ reason = "every page-table read is one INCR beat of 8 bytes and every write an I
 what = "unread_input"
 names = ["m_axi_rd_rdata[1]", "m_axi_rd_rdata[2]", "m_axi_rd_rdata[3]", "m_axi_rd_rdata[4]", "m_axi_rd_rdata[5]", "m_axi_rd_rdata[6]", "m_axi_rd_rdata[7]", "m_axi_rd_rdata[8]", "m_axi_rd_rdata[9]", "m_axi_rd_rdata[10]", "m_axi_rd_rdata[11]", "m_axi_rd_rlast"]
 reason = "bits 11:1 of a page-table entry are not used, and every read is one beat, so rlast carries nothing"
+
+# SRAM PIN LIMITS
+
+[[timing.macro_pin]]
+name = ["*/u_macro/addr0", "*/u_macro/addr1", "*/u_macro/wmask0"]
+reason = "the SRAM views limit these pins to 0.04 ns of slew, which no cell of the kit drives; the SDC's limit of 0.75 ns applies"
