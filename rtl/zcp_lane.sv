@@ -77,20 +77,6 @@ module zcp_lane (
   localparam int RECORDS = 4;
   localparam int PAGES = 2;
 
-  // CLOCK GATE
-  logic gclk;
-  logic sink;
-  logic gate_enable;
-
-  assign gate_enable = dsp_valid || busy || sink || ended || hs_valid || hs_wait;
-
-  zcp_clock_gate u_clock_gate (
-    .clk     (clk),
-    .enable  (gate_enable),
-    .scan_en (scan_en),
-    .gclk    (gclk)
-  );
-
   // PACKET STATE
   logic        stream_q;
   logic [1:0]  ctx_q;
@@ -119,6 +105,20 @@ module zcp_lane (
   logic [2:0]  hs_code;                  // the lane's own codes fit three bits
   logic        chk_done;
   logic        chk_is_dup;
+
+  // CLOCK GATE
+  logic gclk;
+  logic sink;
+  logic gate_enable;
+
+  assign gate_enable = dsp_valid || busy || sink || ended || hs_valid || hs_wait;
+
+  zcp_clock_gate u_clock_gate (
+    .clk     (clk),
+    .enable  (gate_enable),
+    .scan_en (scan_en),
+    .gclk    (gclk)
+  );
 
   // GEOMETRY OF THE PACKET'S STREAM
   logic [23:0] stride;

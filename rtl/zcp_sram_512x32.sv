@@ -27,9 +27,10 @@ module zcp_sram_512x32 (
     .dout1  (r_data)
   );
 
-  // No macro may see a read and a write of one address in one cycle.
+  // No macro may see a read and a write of one address in one cycle. Unknown
+  // controls before reset are left to the reset checks.
   always_ff @(posedge clk) begin
-    assert (!(w_en && r_en && (w_addr == r_addr)));
+    assert ($isunknown({w_en, r_en}) || !(w_en && r_en && (w_addr == r_addr)));
   end
 
 endmodule

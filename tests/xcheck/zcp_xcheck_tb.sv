@@ -2,7 +2,7 @@
 module zcp_xcheck_tb;
 
   logic         clk = 1'b0;
-  logic         por_n = 1'b0;
+  logic         por_n = 1'b1;
   logic [15:0]  scan_out;
   logic         clk_h_out;
   logic         clk_q_out;
@@ -88,7 +88,10 @@ module zcp_xcheck_tb;
   };
 
   // Unknowns are judged from the 40th clk edge after reset, once every domain has left reset.
+  // The pin falls after time zero, so every asynchronous clear sees its edge even
+  // where its clock does not run during the reset.
   initial begin
+    #1 por_n = 1'b0;
     repeat (5) @(posedge clk);
     por_n = 1'b1;
     repeat (40) @(posedge clk);
