@@ -2,9 +2,15 @@
 set clk_period 40.0
 create_clock -name clk -period $clk_period [get_ports clk]
 
+# FORWARDED CLOCKS
+# In shift the clock muxes pass clk, so the forwarded ports carry clk itself and are
+# clock outputs as in functional mode, not data outputs.
+create_generated_clock -name clk_h_out -source [get_ports clk] -divide_by 1 [get_ports clk_h_out]
+create_generated_clock -name clk_q_out -source [get_ports clk] -divide_by 1 [get_ports clk_q_out]
+
 # UNCERTAINTY
-set_clock_uncertainty -setup 1.2 [get_clocks clk]
-set_clock_uncertainty -hold 0.05 [get_clocks clk]
+set_clock_uncertainty -setup 1.2 [get_clocks {clk clk_h_out clk_q_out}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk clk_h_out clk_q_out}]
 
 # MODE
 # Scan shift: the clock muxes pass clk, so every flop and SRAM is on the clk tree, and the
@@ -45,9 +51,7 @@ set_input_delay {*}$clk_mean -max $port_budget $clocked_inputs
 set_input_delay {*}$clk_mean -min 0.0 $clocked_inputs
 
 # OUTPUTS
-# clk_h_out and clk_q_out carry clk itself in shift, and are held to the same budget
-# as the data outputs.
-set data_outputs [get_ports {s_axis_* m_axi_* evt_* scan_out* clk_h_out clk_q_out} -filter "direction == output"]
+set data_outputs [get_ports {s_axis_* m_axi_* evt_* scan_out*} -filter "direction == output"]
 set_output_delay {*}$clk_mean -max $port_budget $data_outputs
 set_output_delay {*}$clk_mean -min 0.0 $data_outputs
 
