@@ -175,6 +175,7 @@ module zcp_parser
   logic        pending_payload;
   logic        pending_other;
   logic [1:0]  pending_match;
+  logic        pending_fresh;           // beat 0 names the block bound last
   logic [63:0] pending_block;
 
   // COMPARES AGAINST THE SLOTS
@@ -239,6 +240,22 @@ module zcp_parser
     end
   end
 
+  // ID CHECK OF BEAT 1 AGAINST A SLOT BEING FILLED
+  logic [12:0] second_count;
+  logic        id_bad_second;
+
+  assign second_count = pending_stream ? cfg_packet_count[25:13] : cfg_packet_count[12:0];
+
+  always_comb begin
+    if (pending_payload) begin
+      id_bad_second = (extended_high_zero && extended_low_zero) || !extended_high_zero || (extended_pid[12:0] > second_count);
+    end else if (pending_leader) begin
+      id_bad_second = !(extended_high_zero && extended_low_zero);
+    end else begin
+      id_bad_second = !(extended_high_zero && ({1'b0, extended_pid[12:0]} == config_trailer_id[pending_stream]));
+    end
+  end
+
   // DECODE STAGE REGISTERS
   logic         b_valid;
   logic [127:0] b_data;
@@ -260,9 +277,19 @@ module zcp_parser
   logic         rec_hit_live;           // the slot that holds it is live
   logic         rec_hit_id_bad;         // the ID fails against that slot
   logic         rec_leader;
+  logic         rec_fresh;              // the header named the block bound last
+  logic         rec_loaded;             // taken in the previous cycle
   logic         rec_pid_zero;
   logic         rec_pid_high_zero;
   logic         b_leave;
+
+  // COMPARE AGAINST THE BLOCK IN THE DECODE STAGE
+  // A slot is filled a cycle after its bind, so a header taken in the bind
+  // cycle misses it. This compare stands in for that slot until the fill.
+  logic fresh_equal;
+
+  assign fresh_equal = (in_user[0] == rec_stream)
+                       && (head_extended ? (extended_block == rec_block) : ((rec_block[63:16] == 48'd0) && (standard_block == rec_block[15:0])));
 
   // OUTPUT STAGE STATE
   logic            c_valid;
@@ -296,6 +323,11 @@ module zcp_parser
   logic       plan_any_candidate [2];
   logic [1:0] plan_new_context [2];
   logic       plan_stale;
+  logic       plan_settle;              // fill in the last cycle, plan not yet updated
+  logic       fill_valid;
+  logic [1:0] fill_index;
+  logic [1:0] fill_context;
+  logic [63:0] fill_block;
   logic       slot_live_seen [4];
 
   for (genvar s = 0; s < 2; s++) begin : g_plan
@@ -362,6 +394,7 @@ module zcp_parser
   logic        hit_slot;
   logic        hit_live;
   logic [1:0]  hit_context;
+  logic [1:0]  own_context;
   logic        replace;
   logic        any_candidate;
   logic [1:0]  new_context;
@@ -382,6 +415,7 @@ module zcp_parser
   assign hit_slot = rec_hit_slot;
   assign hit_live = rec_hit_live;
   assign hit_context = slot_context[{stream, hit_slot}];
+  assign own_context = miss ? new_context : hit_context;  // a miss goes out only through a bind
 
   // LOWEST FREE LANE
   assign lane_free = ~lane_busy & ~dsp_valid;
@@ -414,6 +448,8 @@ module zcp_parser
   logic        decide_host_drop;
   logic        decide_mark_later;
   logic        decide_write;
+  logic        bind_fast;
+  logic        own_push;
 
   // ID CHECK AGAINST A SLOT BOUND NOW
   // Only a bind needs this check, and it is taken from the decode stage
@@ -447,13 +483,15 @@ module zcp_parser
   logic class_mark_now;
   logic class_mark_later;
   logic dispatch_ready;
+  logic pk_two_room;
+  logic bind_whole;
 
   assign frame_packet = !plan_stale && !rec_write && !host_down && !rec_early_drop;
   assign class_write = !plan_stale && rec_write;
   assign class_host = !plan_stale && !rec_write && host_down;
   assign class_early = !plan_stale && !rec_write && !host_down && rec_early_drop;
-  assign class_retire = frame_packet && miss && both_live;
-  assign class_bind = frame_packet && miss && !both_live;
+  assign class_retire = frame_packet && miss && both_live && !plan_settle;
+  assign class_bind = frame_packet && miss && !both_live && !plan_settle;
   assign class_ended = frame_packet && !miss && !hit_live;
   assign class_bad_id = frame_packet && !miss && hit_live && rec_hit_id_bad;
   assign class_payload = frame_packet && !miss && hit_live && !rec_hit_id_bad && rec_payload;
@@ -461,16 +499,23 @@ module zcp_parser
   assign class_mark_later = frame_packet && !miss && hit_live && !rec_hit_id_bad && !rec_payload && !b_last;
   assign dispatch_ready = lane_any && c_free && !cfg_busy;
 
+  // A bind with room for a second word also settles the packet itself. Its
+  // own word is queued in the next cycle, which the bind keeps free of other
+  // decisions, and its checks are made against the context just taken.
+  assign bind_whole = class_bind && any_candidate && pk_two_room;
+  assign bind_fast = bind_whole && pk_ok && (!rec_payload || dispatch_ready);
+
   assign decide_done = (class_write && barrier_clear) || class_host || class_mark_later
-                       || ((class_early || class_ended || class_bad_id || class_mark_now) && pk_ok)
-                       || (class_payload && dispatch_ready && pk_ok);
+                       || ((class_early || class_ended || class_bad_id || class_mark_now || (bind_whole && !rec_payload)) && pk_ok)
+                       || ((class_payload || (bind_whole && rec_payload)) && dispatch_ready && pk_ok);
   assign decide_push = class_early || class_retire || (class_bind && any_candidate) || class_ended
                        || class_bad_id || class_mark_now || (class_payload && dispatch_ready);
   assign decide_retire = class_retire && pk_ok;
   assign decide_bind = class_bind && any_candidate && pk_ok;
-  assign decide_dispatch = class_payload && dispatch_ready && pk_ok;
+  assign decide_dispatch = (class_payload && dispatch_ready && pk_ok) || (bind_fast && rec_payload && !id_bad_bound);
   assign decide_host_drop = class_host;
-  assign decide_mark_later = class_mark_later;
+  assign decide_mark_later = class_mark_later || (bind_fast && !rec_payload && !b_last && !id_bad_bound);
+  assign own_push = bind_fast && (rec_payload || b_last || id_bad_bound);
   assign decide_write = class_write;
 
   always_comb begin
@@ -541,8 +586,9 @@ module zcp_parser
   end
 
   // Nothing enters the decode stage beside or behind a register write until
-  // the bank has settled, so a header never samples the registers early.
-  assign in_ready = (!b_valid || (b_leave && !(b_follow && route_write))) && !rw_valid && !cfg_busy;
+  // the bank has settled, so a header never samples the registers early. A
+  // header also waits out a slot fill, which its compare would not see.
+  assign in_ready = (!b_valid || (b_leave && !(b_follow && route_write))) && !rw_valid && !cfg_busy && !(fill_valid && at_first);
 
   assign to_c = (b_decide && decide_dispatch) || (b_follow && route_lane && c_free);
 
@@ -565,6 +611,7 @@ module zcp_parser
       rec_pid_zero <= pid_zero;
       rec_pid_high_zero <= pid_high_zero;
       rec_payload <= next_payload;
+      rec_fresh <= fresh_equal;
       if (at_second) begin
         rec_write <= 1'b0;
         rec_format <= pending_other;
@@ -605,14 +652,37 @@ module zcp_parser
   // the slot it fills. Liveness is refreshed every cycle and lags by one, as
   // the hole map's own view does.
   logic [1:0] next_match;
+  logic [1:0] pending_now;
+  logic       pending_filled;
+  logic       second_fresh;
+  logic       fill_stream_here;
+  logic       fill_fresh;
+  logic       fill_lost;
 
-  assign next_match = at_second ? pending_match : block_match;
+  // The slot being filled holds the block of beat 0 only if beat 0 named the
+  // bound block, whatever it held before.
+  assign pending_filled = fill_valid && (pending_stream == fill_index[1]);
+
+  always_comb begin
+    pending_now = pending_match;
+    if (pending_filled) begin
+      pending_now[fill_index[0]] = pending_fresh;
+    end
+  end
+
+  assign second_fresh = at_second && pending_filled && pending_fresh;
+  assign next_match = at_second ? pending_now : block_match;
+
+  // The header taken in the bind cycle is corrected in the fill cycle.
+  assign fill_stream_here = fill_valid && rec_loaded && (rec_stream == fill_index[1]);
+  assign fill_fresh = fill_stream_here && rec_fresh;
+  assign fill_lost = fill_stream_here && !rec_fresh && !rec_miss && (rec_hit_slot == fill_index[0]);
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      rec_hit_id_bad <= (next_match[1] && id_bad_slot[1]) || (next_match[0] && id_bad_slot[0]);
+      rec_hit_id_bad <= second_fresh ? id_bad_second : ((next_match[1] && id_bad_slot[1]) || (next_match[0] && id_bad_slot[0]));
       rec_hit_live <= (next_match[1] && slot_live_seen[{beat_stream, 1'b1}]) || (next_match[0] && slot_live_seen[{beat_stream, 1'b0}]);
-    end else if (b_decide && decide_bind) begin
+    end else if ((b_decide && decide_bind) || fill_fresh) begin
       rec_hit_id_bad <= id_bad_bound;
       rec_hit_live <= 1'b1;
     end else begin
@@ -634,12 +704,27 @@ module zcp_parser
       end else if (b_decide && decide_bind) begin
         rec_hit_slot <= replace;
         rec_miss <= 1'b0;
+      end else if (fill_fresh) begin
+        rec_hit_slot <= fill_index[0];
+        rec_miss <= 1'b0;
+      end else if (fill_lost) begin
+        rec_miss <= 1'b1;
       end
       if (host_down) begin
         pending_match <= 2'd0;
       end else if (at_first) begin
         pending_match <= block_match;
+      end else begin
+        pending_match <= pending_now;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_loaded <= 1'b0;
+    end else begin
+      rec_loaded <= accept;
     end
   end
 
@@ -651,6 +736,7 @@ module zcp_parser
       pending_leader <= head_leader;
       pending_payload <= head_payload;
       pending_other <= head_other;
+      pending_fresh <= fresh_equal;
       pending_block <= head_block;
     end
   end
@@ -659,10 +745,6 @@ module zcp_parser
   // A bind fills its slot in the next cycle from registered copies, which
   // keeps the decision off the slot enables. The decision rests for that
   // cycle, so no reader sees the slot half written.
-  logic       fill_valid;
-  logic [1:0] fill_index;
-  logic [1:0] fill_context;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_valid <= 1'b0;
@@ -673,6 +755,10 @@ module zcp_parser
       fill_index <= {stream, replace};
       fill_context <= new_context;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_block <= rec_block;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -694,15 +780,18 @@ module zcp_parser
     end
   end
 
-  // A bound slot counts as live at once, ahead of its guard.
+  // A bound slot counts as live at once, ahead of its guard. The plan reads
+  // the slots a cycle late, so a miss also waits out the cycle after a fill.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       plan_stale <= 1'b0;
+      plan_settle <= 1'b0;
       for (int index = 0; index < 4; index++) begin
         slot_live_seen[index] <= 1'b0;
       end
     end else begin
       plan_stale <= b_decide && (decide_retire || decide_bind);
+      plan_settle <= fill_valid;
       for (int index = 0; index < 4; index++) begin
         if (b_decide && decide_bind && ({stream, replace} == 2'(index))) begin
           slot_live_seen[index] <= 1'b1;
@@ -717,8 +806,8 @@ module zcp_parser
 
   always_ff @(posedge clk) begin
     if (fill_valid) begin
-      slot_block[fill_index] <= rec_block;
-      slot_short[fill_index] <= (rec_block[63:16] == 48'd0);
+      slot_block[fill_index] <= fill_block;
+      slot_short[fill_index] <= (fill_block[63:16] == 48'd0);
       slot_context[fill_index] <= fill_context;
       slot_count[fill_index] <= fill_index[1] ? cfg_packet_count[25:13] : cfg_packet_count[12:0];
       slot_trailer_id[fill_index] <= config_trailer_id[fill_index[1]];
@@ -741,7 +830,7 @@ module zcp_parser
       route_lane_pick <= lane_pick;
       route_write <= decide_write;
       route_mark <= decide_mark_later;
-      mark_context <= {stream, hit_context};
+      mark_context <= {stream, own_context};
       mark_pid <= rec_pid;
     end
   end
@@ -761,11 +850,16 @@ module zcp_parser
   // dsp_valid, so the decision stays off their enables.
   always_ff @(posedge clk) begin
     dsp_stream <= stream;
-    dsp_ctx <= hit_context;
+    dsp_ctx <= own_context;
     dsp_pid <= rec_pid;
     dsp_offset <= rec_extended ? 4'd4 : 4'd8;
-    dsp_buffer_base <= slot_buffer[{stream, hit_slot}];
-    dsp_chunk_base <= slot_chunk[{stream, hit_slot}];
+    if (miss) begin
+      dsp_buffer_base <= stream ? cfg_buffer_base[61:31] : cfg_buffer_base[30:0];
+      dsp_chunk_base <= stream ? cfg_chunk_base[61:31] : cfg_chunk_base[30:0];
+    end else begin
+      dsp_buffer_base <= slot_buffer[{stream, hit_slot}];
+      dsp_chunk_base <= slot_chunk[{stream, hit_slot}];
+    end
   end
 
   // REGISTER WRITES
@@ -819,13 +913,40 @@ module zcp_parser
   logic                stage_valid;
   logic [PK_W-1:0]     stage_word;
 
+  // OWN WORD OF A BOUND PACKET
+  logic            own_valid;
+  logic [PK_W-1:0] own_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      own_valid <= 1'b0;
+    end else begin
+      own_valid <= b_decide && own_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (id_bad_bound) begin
+      own_word <= {OP_DROP, stream, new_context, rec_pid, lane_number, DROP_BAD_ID, rec_block[15:0], bind_count};
+    end else if (rec_payload) begin
+      own_word <= {OP_CHECK, stream, new_context, rec_pid, lane_number, DROP_NONE, rec_block[15:0], bind_count};
+    end else if (b_bad) begin
+      own_word <= {OP_DROP, stream, new_context, rec_pid, lane_number, DROP_BAD_FLAG, rec_block[15:0], bind_count};
+    end else begin
+      own_word <= {OP_MARK, stream, new_context, rec_pid, lane_number, DROP_NONE, rec_block[15:0], bind_count};
+    end
+  end
+
   assign pk_room = !pk_level[PK_DEPTH-1];
-  assign pk_push = host_push || (b_decide && decide_push && pk_ok) || (follow_push && pk_ok);
+  assign pk_two_room = !pk_level[PK_DEPTH-2];
+  assign pk_push = host_push || (own_valid && !host_down) || (b_decide && decide_push && pk_ok) || (follow_push && pk_ok);
   assign pk_pop = h_tick && !host_down && (!pk_valid || pk_ready) && (pk_stored != 3'd0);
 
   always_comb begin
     if (host_push) begin
       pk_word = {OP_DROP, 3'b011, host_count, 3'd0, DROP_HOST_RESET, 16'd0, 13'd0};
+    end else if (own_valid) begin
+      pk_word = own_word;
     end else if (b_decide) begin
       pk_word = {decide_op, stream, decide_context, rec_pid, lane_number, decide_reason, rec_block[15:0], stream ? cfg_packet_count[25:13] : cfg_packet_count[12:0]};
     end else begin
