@@ -787,17 +787,17 @@ module zcp_tb;
     s_axis_tkeep = '0;
     s_axis_tlast = 1'b0;
     s_axis_tuser = '0;
-    m_axi_wr_awready = 1'b1;
-    m_axi_wr_wready = 1'b1;
+    m_axi_wr_awready = 1'b0;
+    m_axi_wr_wready = 1'b0;
     m_axi_wr_bvalid = 1'b0;
     m_axi_wr_bresp = 2'b00;
-    m_axi_rd_arready = 1'b1;
+    m_axi_rd_arready = 1'b0;
     m_axi_rd_rvalid = 1'b0;
     m_axi_rd_rid = '0;
     m_axi_rd_rdata = '0;
     m_axi_rd_rresp = 2'b00;
     m_axi_rd_rlast = 1'b1;
-    evt_ready = 1'b1;
+    evt_ready = 1'b0;
     cycle = 0;
     h_cycle = 0;
     error_count = 0;
@@ -1157,6 +1157,8 @@ module zcp_tb;
     force_ready = forced_ready > 0;
 
     // HANDSHAKES AT THIS EDGE
+    // Nothing is taken while the power-on reset is low: the outputs mean nothing
+    // until the reset has acted.
     if (snap_awvalid && m_axi_wr_awready) begin
       aw.addr = snap_awaddr;
       aw.len = snap_awlen;
@@ -1188,9 +1190,9 @@ module zcp_tb;
     write_slave_collect();
 
     // NEXT OUTPUTS
-    m_axi_wr_awready = force_ready || chance(knob[KNOB_AW_READY]);
-    m_axi_wr_wready = force_ready || chance(knob[KNOB_W_READY]);
-    m_axi_rd_arready = force_ready || chance(knob[KNOB_AR_READY]);
+    m_axi_wr_awready = por_n && (force_ready || chance(knob[KNOB_AW_READY]));
+    m_axi_wr_wready = por_n && (force_ready || chance(knob[KNOB_W_READY]));
+    m_axi_rd_arready = por_n && (force_ready || chance(knob[KNOB_AR_READY]));
     if (partner_in_reset(RESET_PCIE)) begin
       m_axi_wr_bvalid = 1'b0;
       m_axi_rd_rvalid = 1'b0;
@@ -1216,7 +1218,9 @@ module zcp_tb;
   function automatic void event_step();
     if (snap_evt_valid && evt_ready)
       receive_event(snap_evt_data);
-    if (reset_active || forced_ready > 0)
+    if (!por_n)
+      evt_ready = 1'b0;
+    else if (reset_active || forced_ready > 0)
       evt_ready = !event_stalled;
     else
       evt_ready = !event_stalled && chance(knob[KNOB_EVENT_READY]);
