@@ -10,7 +10,7 @@ KLAYOUT ?= klayout
 CTS_TOOL_OPTIONS ?= -max_skew 0
 
 LAYOUT_ENV = CTS_TOOL_OPTIONS="$(CTS_TOOL_OPTIONS)" RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR_REPORTS) THREADS=$(THREADS) \
-  NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+  CELL_LEF=$(CELL_LEF) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
   MACRO_LEFS="$(MACRO_LEFS)" MACRO_LIBS="$(MACRO_LIBS)" \
   FLOORPLAN_PLAN=$(PNR_DIR)/floorplan_plan.tcl SCAN_CHAINS=$(PNR_DIR)/scan_chains.tcl \
   VIEWS_DIR=$(VIEWS_DIR)
@@ -25,6 +25,13 @@ define layout_step
 	grep -q '^\[ERROR' $(PNR_LOGS)/$(1)$(3).log && { grep '^\[ERROR' $(PNR_LOGS)/$(1)$(3).log; exit 1; }; \
 	echo "$(1)$(3) $$(( $$(date +%s) - start )) s" | tee -a $(PNR_LOGS)/times.txt
 endef
+
+# CELL VIEW
+# The kit's LEF gives the diode's pin a gate area (0.4347 um2) besides its diffusion. The
+# antenna check then counts every diode as a gate, and passes a net at a flop's input up to
+# four times over the rule that sign-off applies. The run-time copy drops that gate area.
+$(CELL_LEF): $(KIT_CELL_LEF) | $(PNR_DIR)/lef
+	sed '/^MACRO sky130_fd_sc_hd__diode_2$$/,/^END sky130_fd_sc_hd__diode_2$$/{/ANTENNAGATEAREA/d}' $< > $@
 
 # SRAM VIEWS
 # The kit's SRAM LEFs carry no antenna data, so each input pin gets a gate area in
@@ -87,9 +94,19 @@ $(PNR_DIR)/6_final.gds: $(PNR_STAMPS)/gds.sha
 $(PNR_DIR)/final.gds: $(PNR_DIR)/6_final.gds
 	cp $< $@
 
+# ANTENNA CHECK
+# The routed layout is read by OpenROAD with the platform's LEFs, as sign-off reads it.
+antenna-check: $(PNR_DIR)/final.def
+	TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	  CELL_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef MACRO_LEFS="$(MACRO_LEFS)" \
+	  DEF=$< REPORT=$(PNR_REPORTS)/antenna_final.rpt \
+	  $(OPENROAD) -exit -no_init flow/antenna_check.tcl > $(PNR_LOGS)/antenna_check.log 2>&1 \
+	  || { tail -5 $(PNR_LOGS)/antenna_check.log; exit 1; }
+	@grep '^antenna check' $(PNR_LOGS)/antenna_check.log
+
 # PICTURES
 PICTURE_ENV = QT_QPA_PLATFORM=offscreen TECH_LEF=$(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
-  CELL_LEF=$(KIT_CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)"
+  CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)"
 
 $(PICTURES)/placed.png: $(PNR_DIR)/2_3_detail_place.def flow/picture.tcl
 	$(PICTURE_ENV) VIEW=density DEF=$< PNG=$@ $(OPENROAD) -exit -no_init flow/picture.tcl > $(PNR_LOGS)/picture_placed.log 2>&1
