@@ -20,9 +20,10 @@ SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 KIT_CELL_LEF := $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 KIT_MACRO_LEFS := $(foreach m,$(SRAMS),$(KIT)/sky130_sram_macros/lef/$(m).lef)
 MACRO_LEFS := $(foreach m,$(SRAMS),$(PNR_DIR)/lef/$(m).lef)
+CELL_LEF := $(PNR_DIR)/lef/sky130_fd_sc_hd.lef
 MACRO_LIBS := $(foreach m,$(SRAMS),$(LIB_DIR)/$(m)_TT_1p8V_25C.lib)
 
-.PHONY: all synth floorplan place cts route eco gds views picture check-floorplan \
+.PHONY: all synth floorplan place cts route eco gds views picture check-floorplan antenna-check \
   check-floorplan-fails clean FORCE
 
 all: route
@@ -57,8 +58,8 @@ endef
 FLOW_COMMON := flow/common.tcl flow/settings.tcl scripts/flowlib.py
 STAMP_WORDS := threads=$(THREADS)
 
-$(PNR_STAMPS)/floorplan.sha: $(NETLIST) $(FUNC_SDC) $(MACRO_LEFS) $(MACRO_LIBS) FORCE | $(PNR_STAMPS)
-	$(call stamp,$@,$(NETLIST) $(FUNC_SDC) $(MACRO_LEFS) $(MACRO_LIBS) $(FLOW_COMMON) \
+$(PNR_STAMPS)/floorplan.sha: $(NETLIST) $(FUNC_SDC) $(CELL_LEF) $(MACRO_LEFS) $(MACRO_LIBS) FORCE | $(PNR_STAMPS)
+	$(call stamp,$@,$(NETLIST) $(FUNC_SDC) $(CELL_LEF) $(MACRO_LEFS) $(MACRO_LIBS) $(FLOW_COMMON) \
 	  scripts/floorplan.py flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl,$(STAMP_WORDS))
 
 $(PNR_STAMPS)/place.sha: $(PNR_DIR)/1_3_scan_swap.def FORCE | $(PNR_STAMPS)
@@ -103,6 +104,7 @@ clean:
 # VERIFICATION AND SIGN-OFF
 -include tools/checks.mk
 -include tools/sim.mk
+-include tools/equiv.mk
 
 SIGNOFF_CONFIG := signoff/oswego_zcp.toml
 SIGNOFF_DIR := $(BUILD)/signoff
@@ -120,7 +122,7 @@ early-check: $(PNR_DIR)/2_3_detail_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/early
 
 # Router violations and negative slack of the last stage fail unless signoff/pending lists them.
-route-check: $(PNR_DIR)/5_eco.def
+route-check: eco
 	$(PYTHON) scripts/check_route.py --log $(ROUTE_LOG) --pending signoff/pending
 
 route-check-fails:
@@ -129,7 +131,7 @@ route-check-fails:
 	  cat $(BUILD)/route_check_fails.log; echo "route check passed a log with violations"; exit 1; fi
 	@echo "route check refused tests/cases/route_log_violations.log as it should"
 
-ci: function-check synth route route-check eqcheck early-check check-floorplan xcheck \
+ci: function-check synth route route-check equivalence early-check check-floorplan xcheck \
   route-check-fails check-floorplan-fails xcheck-fails
 
 signoff: gds views

@@ -11,7 +11,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # LEGALIZE
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $place_padding -right $place_padding
+set_placement_padding -masters $padded_cells -left $place_padding -right $place_padding
 detailed_placement
 check_placement
 

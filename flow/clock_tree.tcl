@@ -86,6 +86,7 @@ set root_x [expr {[$root_box xMin] / double($dbu)}]
 set root_y [expr {[$root_box yMin] / double($dbu) - 2 * $row_height}]
 
 set root_pins {}
+set gate_pins {}
 set register_pins {}
 set gate_nets {}
 foreach iterm [$clk_net getITerms] {
@@ -93,7 +94,7 @@ foreach iterm [$clk_net getITerms] {
   if {$inst in $clock_muxes || $inst in $divider_flops} {
     lappend root_pins $iterm
   } elseif {[string match $clock_gate_pattern [[$inst getMaster] getName]]} {
-    lappend root_pins $iterm
+    lappend gate_pins $iterm
     lappend gate_nets [[$inst findITerm GCLK] getNet]
   } else {
     lappend register_pins $iterm
@@ -111,8 +112,23 @@ for {set stage 0} {$stage < $stages} {incr stage} {
 move_loads $root_pins $net
 set register_net [add_clock_cell $tree_buffer clk_register_root $net $root_x [expr {$root_y - $row_height}]]
 move_loads $register_pins $register_net
-puts "clock tree: trunk of $stages inverters, with [llength $root_pins] divider, mux and gate pins\
-  and the branch of [llength $register_pins] clk registers at the root"
+
+# GATES
+# The clk gates stand up to 1 mm from the root. Hung on the trunk, their wire slowed the
+# divider flops' clock pins to 160 ps at the typical corner, and the gates' own to the
+# same, where sign-off allows 150. They hang on a buffer of their own at the root, and
+# each gate gets a buffer beside it.
+set gate_root_net [add_clock_cell $tree_buffer clk_gate_root $net $root_x [expr {$root_y - 2 * $row_height}]]
+set index 0
+foreach iterm $gate_pins {
+  lassign [[$iterm getInst] getLocation] x y
+  set gate_net [add_clock_cell $forward_buffer clk_gate_$index $gate_root_net \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu + $row_height}]]
+  move_loads [list $iterm] $gate_net
+  incr index
+}
+puts "clock tree: trunk of $stages inverters, with [llength $root_pins] divider and mux pins,\
+  the branch of [llength $register_pins] clk registers and [llength $gate_pins] gates at the root"
 
 # TAPS
 # The clk_h registers and SRAMs lie round the SRAM column, along the west edge and at
@@ -231,6 +247,7 @@ foreach {port data_port} {clk_h_out m_axi_wr_wvalid clk_q_out evt_valid} {
 global_connect
 
 # LEGALIZE
+set_placement_padding -masters $padded_cells -left $place_padding -right $place_padding
 detailed_placement
 check_placement
 

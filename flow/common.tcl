@@ -6,7 +6,7 @@ set reports $::env(REPORTS_DIR)
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set tech_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-set cell_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+set cell_lef $::env(CELL_LEF)
 set macro_lefs $::env(MACRO_LEFS)
 set slow_libs [concat $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $::env(MACRO_LIBS)]
 set fast_libs [concat $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $::env(MACRO_LIBS)]
@@ -55,6 +55,25 @@ proc read_modes {} {
   define_scene func_fast -mode func -liberty $fast_libs
   define_scene shift_slow -mode shift -liberty $slow_libs
   define_scene shift_fast -mode shift -liberty $fast_libs
+  set_mode func
+}
+
+# Both SDCs hold scan_en and test_mode constant, so the timer gives their trees no slew
+# and the repairs leave them alone. Their case is lifted for one design-rule repair and
+# then set again.
+proc repair_test_nets {slew_margin} {
+  set cases {func {scan_en 0 test_mode 0} shift {scan_en 1 test_mode 1}}
+  dict for {mode ports} $cases {
+    set_mode $mode
+    unset_case_analysis [get_ports [dict keys $ports]]
+  }
+  repair_design -slew_margin $slew_margin
+  dict for {mode ports} $cases {
+    set_mode $mode
+    dict for {port value} $ports {
+      set_case_analysis $value [get_ports $port]
+    }
+  }
   set_mode func
 }
 

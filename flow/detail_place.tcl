@@ -2,6 +2,12 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage 2_2_scan_stitch
 
+# INPUT BUFFERS
+# Every switching input meets a buffer at its pin, which sign-off requires. The port's
+# net then stays short, so its wire takes no charge to a gate far off. Constant
+# ports and clk are left out.
+buffer_ports -inputs
+
 # REPAIR
 # scan_en and test_mode stand under case analysis in the functional SDC, so the repair
 # is told to buffer them too; scan_en fans out to every flop and gets a tree this way.
@@ -11,7 +17,7 @@ repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 
 # DETAILED PLACEMENT
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $place_padding -right $place_padding
+set_placement_padding -masters $padded_cells -left $place_padding -right $place_padding
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -40,6 +40,9 @@ foreach path [find_timing_paths -path_delay min -group_path_count 50 -slack_max 
 }
 puts "eco: $left hold ends mended with a delay cell each"
 
+# TEST NETS
+repair_test_nets $test_slew_margin
+
 # PLACEMENT
 # Standing cells are locked while the new and resized ones are legalized, so that only
 # those move.
@@ -56,7 +59,7 @@ foreach inst [$block getInsts] {
 foreach inst $standing {
   $inst setPlacementStatus LOCKED
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $place_padding -right $place_padding
+set_placement_padding -masters $padded_cells -left $place_padding -right $place_padding
 detailed_placement
 foreach inst $standing {
   $inst setPlacementStatus PLACED

@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # GLOBAL PLACEMENT
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $place_padding -right $place_padding
+set_placement_padding -masters $padded_cells -left $place_padding -right $place_padding
 global_placement -timing_driven -routability_driven -density $place_density
 
 # CLOCK ROOT

@@ -19,7 +19,13 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $place_padding -right $place_padding
+
+# TEST NETS
+# Setup repair leaves inv_1 cells on up to 130 fF in the constant scan_en tree, which
+# sign-off still judges for slew.
+repair_test_nets $test_slew_margin
+
+set_placement_padding -masters $padded_cells -left $place_padding -right $place_padding
 detailed_placement
 check_placement
 

@@ -61,6 +61,7 @@ set scan_bins 64                   ;# columns of the serpentine that orders the 
 # PLACEMENT
 set place_density 0.55
 set place_padding 1
+set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}   ;# their nitride cut breaks npc.2 beside some cells
 set scan_enable_fanout 24
 set dont_use_cells {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 
@@ -94,6 +95,7 @@ set clock_latency_max_divided 5.0
 # REPAIR
 set hold_margin 0.1
 set setup_margin 0.0
+set test_slew_margin 20            ;# percent, sign-off reads up to 7% more slew on the test nets
 
 # ROUTING
 set signal_layers met1-met4

@@ -22,6 +22,9 @@ Records
 * ``layout_06_handoff.rst``: the ECO, GDS and views stages and the files they leave.
 * ``layout_07_synthesized.rst``: the synthesized netlist: dense groups, a gate on clk_h,
   fan-out at the root, and the results that ``placed.png`` and ``routed.png`` show.
+* ``layout_08_signoff_faults.rst``: the faults that sign-off found on the routed layout
+  (antennas, slew on the test nets, clock-pin slew at the root, inputs with no buffer,
+  npc.2 beside ``and2_0``) and the flow's changes for them.
 
 Summary
 -------
@@ -106,12 +109,49 @@ tracks. DRC counts the router's violations. Area is the cell area of the design.
      - 201
      - 0
      - 5,144,592
+   * - sign-off's LEF view of the diode (``layout_08``)
+     - synthesized, 78,348 cells
+     - views
+     - 0.00
+     - 0.00
+     - -0.42
+     - 80
+     - 0
+     - 4,580,643
+   * - test nets repaired with their case lifted (``layout_08``)
+     - synthesized, 78,811 cells
+     - views
+     - 0.00
+     - 0.00
+     - +0.11
+     - 846
+     - 0
+     - 4,599,280
+   * - input buffers, gate branch at the clock root (``layout_08``)
+     - synthesized, 78,599 cells
+     - views
+     - 0.00
+     - 0.00
+     - +0.11
+     - 101
+     - 0
+     - 4,589,731
+   * - ``and2_0`` padded as ``conb_1`` (``layout_08``)
+     - synthesized, 78,599 cells
+     - views
+     - 0.00
+     - 0.00
+     - +0.14
+     - 94
+     - 0
+     - 4,583,698
 
 The hold figure of the first two rows is the estimate after detailed routing, before
 the ECO stage existed in its present form. The throw-away netlist had four lanes and
 34,560 clk registers, where the synthesized one has three lanes and 40,501 registers
 in all. The two synthesized rows are of two versions of the netlist, made ten
-minutes apart.
+minutes apart. The hold miss of the first ``layout_08`` row lies at ``clk_h_out`` in
+shift mode, under the shift SDC that timed the forwarded ports as data outputs.
 
 Outline
 -------
