@@ -15,6 +15,7 @@ module zcp_reset_sync #(
   logic local_sync;
   logic [3:0] hold;
   logic rst_reg;
+  logic chain_rst_n;
 
   // POWER-ON RESET, ASYNCHRONOUS ASSERTION
   always_ff @(posedge clk or negedge por_n) begin
@@ -29,11 +30,14 @@ module zcp_reset_sync #(
 
   // LOCAL RESET, BOTH EDGES SYNCHRONIZED
   // Everything but the first chain is cleared by its output, which falls with
-  // por_n at once, so the raw pin reaches that chain alone. The local chain
-  // starts high, since the power-on reset and the stretch already hold the
-  // domain, so that it adds no delay after por_n.
-  always_ff @(posedge clk or negedge por_sync) begin
-    if (!por_sync) begin
+  // por_n at once, so the raw pin reaches that chain alone. In scan shift the
+  // chain's output is itself shifted, so the pin clears them instead. The local
+  // chain starts high, since the power-on reset and the stretch already hold
+  // the domain, so that it adds no delay after por_n.
+  assign chain_rst_n = test_mode ? por_n : por_sync;
+
+  always_ff @(posedge clk or negedge chain_rst_n) begin
+    if (!chain_rst_n) begin
       local_meta <= 1'b1;
       local_sync <= 1'b1;
     end else begin
@@ -43,8 +47,8 @@ module zcp_reset_sync #(
   end
 
   // Stretch the local reset so that every partner domain sees it.
-  always_ff @(posedge clk or negedge por_sync) begin
-    if (!por_sync) begin
+  always_ff @(posedge clk or negedge chain_rst_n) begin
+    if (!chain_rst_n) begin
       hold <= 4'(STRETCH);
     end else if (!local_sync) begin
       hold <= 4'(STRETCH);
@@ -53,8 +57,8 @@ module zcp_reset_sync #(
     end
   end
 
-  always_ff @(posedge clk or negedge por_sync) begin
-    if (!por_sync) begin
+  always_ff @(posedge clk or negedge chain_rst_n) begin
+    if (!chain_rst_n) begin
       rst_reg <= 1'b0;
     end else begin
       rst_reg <= local_sync && (hold == 4'd0);
