@@ -113,9 +113,9 @@ ROUTE_LOG := $(PNR_LOGS)/eco.log
 
 .PHONY: function-check early-check route-check route-check-fails ci signoff model
 
-# Lock, design, bench and mutants need only the sources.
+# Lock, design, bench, coverage and mutants need only the sources.
 function-check:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_DIR)/function
 
 early-check: $(PNR_DIR)/2_3_detail_place.def
