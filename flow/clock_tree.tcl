@@ -182,31 +182,31 @@ balance_trees $taps $ceilings
 
 # FORWARDED CLOCKS
 proc launching_clock_net {port} {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set driver {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
+  # Breadth first through the port's fan-in, since a comparator or mux may stand
+  # between the port and its register on any input, and repair may have strung a
+  # long line of buffers and inverter pairs behind the port.
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
         set driver [$iterm getInst]
+        set clock_pin [$driver findITerm CLK]
+        if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+          return [$clock_pin getNet]
+        }
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
       }
     }
-    if {$driver eq {}} {
+    if {$next eq {}} {
       return NULL
     }
-    set clock_pin [$driver findITerm CLK]
-    if {$clock_pin ne "NULL"} {
-      return [$clock_pin getNet]
-    }
-    set net {}
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        set net [$iterm getNet]
-        break
-      }
-    }
-    if {$net eq {}} {
-      return NULL
-    }
+    set nets [lsort -unique $next]
   }
   return NULL
 }
