@@ -96,6 +96,9 @@ for {set round 0} {$round < $antenna_eco_rounds} {incr round} {
 }
 
 # FILL
+# Fill cells may abut the padded cells, so the padding is taken off before the fill
+# and the final placement check.
+set_placement_padding -masters $padded_cells -left 0 -right 0
 filler_placement $fill_cells
 global_connect
 check_placement
