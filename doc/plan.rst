@@ -311,3 +311,12 @@ straps, and is fed only at the block's edge, where each met5 strap meets the
 chip grid. The static IR drop limit of 3% per rail is judged with 5 mW per
 SRAM macro. The chip's grid above this block takes its own share of the drop,
 because the drops of the two levels add.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 38e6ec8. Its synthesis gives 77,919 logic cells
+(78,763 in all) at two lanes, and the floorplan script derives from it an L
+of 3004.3 by 3005.6 um with the notch from 1802.7 um in x and 1653.8 um in y,
+an L core of 7.280 mm2 and 56% starting utilization. Later changes to the RTL
+go through an ECO with its own sign-off configuration.
