@@ -22,6 +22,9 @@ Records
 * ``layout_06_handoff.rst``: the ECO, GDS and views stages and the files they leave.
 * ``layout_07_synthesized.rst``: the synthesized netlist: dense groups, a gate on clk_h,
   fan-out at the root, and the results that ``placed.png`` and ``routed.png`` show.
+* ``signoff_01_first_runs.rst``: the whole sign-off runs full1 and full2 and what
+  followed from them.
+* ``signoff_02_final.rst``: the final layout and the whole sign-off run full4.
 * ``layout_08_signoff_faults.rst``: the faults that sign-off found on the routed layout
   (antennas, slew on the test nets, clock-pin slew at the root, inputs with no buffer,
   npc.2 beside ``and2_0``) and the flow's changes for them.
@@ -145,6 +148,15 @@ tracks. DRC counts the router's violations. Area is the cell area of the design.
      - 94
      - 0
      - 4,583,698
+   * - final layout, scan fix of the reset synchronizers (``signoff_02_final``)
+     - synthesized, 78,763 cells, two lanes
+     - views
+     - -1.10 (shift recovery of por_n; func +0.14)
+     - -7.65
+     - +0.14
+     - 201
+     - 0
+     - 4,638,584
 
 The hold figure of the first two rows is the estimate after detailed routing, before
 the ECO stage existed in its present form. The throw-away netlist had four lanes and
@@ -157,6 +169,7 @@ Outline
 -------
 
 ``scripts/floorplan.py`` derives the outline from the netlist's cell area at 56%
-utilization of the L's core. For the latest netlist it gave a bounding box of
-3132.14 by 3133.44 um, with the notch above 0.60 W and 0.55 H, and an L core of
-7.918 mm2. After the ECO the cells and macros take 5.13 mm2, 65% of that core.
+utilization of the L's core. For the frozen two-lane netlist it gave a bounding
+box of 3004.3 by 3005.6 um, with the notch above 0.60 W and 0.55 H, and an L core
+of 7.280 mm2. After the ECO the cells and macros take 63.7% of that core. The
+earlier three-lane netlist gave 3132.14 by 3133.44 um and 7.918 mm2.
