@@ -131,7 +131,7 @@ route-check-fails:
 	  cat $(BUILD)/route_check_fails.log; echo "route check passed a log with violations"; exit 1; fi
 	@echo "route check refused tests/cases/route_log_violations.log as it should"
 
-ci: function-check synth route route-check equivalence early-check check-floorplan xcheck \
+ci: function-check synth route route-check views equivalence early-check check-floorplan xcheck \
   route-check-fails check-floorplan-fails xcheck-fails
 
 signoff: gds views
