@@ -111,7 +111,7 @@ SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_JOBS ?= 8
 ROUTE_LOG := $(PNR_LOGS)/eco.log
 
-.PHONY: function-check early-check route-check route-check-fails ci signoff model
+.PHONY: function-check early-check route-check route-check-fails ci ci-steps signoff model
 
 # Lock, design, bench, coverage and mutants need only the sources.
 function-check:
@@ -131,11 +131,16 @@ route-check-fails:
 	  cat $(BUILD)/route_check_fails.log; echo "route check passed a log with violations"; exit 1; fi
 	@echo "route check refused tests/cases/route_log_violations.log as it should"
 
-ci: function-check synth route route-check views equivalence early-check check-floorplan xcheck \
-  route-check-fails check-floorplan-fails xcheck-fails
+CI_STEPS := function-check synth route route-check views equivalence early-check check-floorplan \
+  xcheck route-check-fails check-floorplan-fails xcheck-fails
+
+ci: $(CI_STEPS)
+
+ci-steps:
+	@echo $(CI_STEPS)
 
 signoff: gds views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/full
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_DIR)/full
 	$(MAKE) clock-report crossing-report scan-sim xcheck check-fails xcheck-fails
 
 model:
