@@ -335,11 +335,78 @@ read that was in flight at an invalidation installs nothing.
 
 Page-table reads use the read master: one beat (``arlen`` 0, ``arsize`` 3,
 ``arburst`` INCR), at most eight outstanding, ``arid`` 0 to 7, each ID used by
-one read at a time. Read data is accepted in any order. A miss reads its page
-and the next one. The first use of a page that was read ahead reads the page
-after it. When STRIDE is 4 KB or more, a miss and the first use of a page read
-ahead also read the page at that address plus STRIDE. A read is not issued for a page already present
-or in flight. The host read latency assumed for the rate is 1 us.
+one read at a time. Read data is accepted in any order. Entries are also read
+ahead of use, as the next section describes. The host read latency assumed for
+the rate is 1 us.
+
+Read-ahead
+----------
+
+A lane looks up the virtual pages of its packet in address order, one at a
+time, and stops at the first fault. A packet dropped for the bad flag or for
+its length still looks up the pages it has queued, and a duplicate may look up
+its first page before its check answer arrives.
+
+Each lookup is judged for its stream and virtual page ``P`` as one of the cases
+below. ``S`` is STRIDE divided by 4,096 and rounded down (STRIDE
+bits 23:12), and the read at ``P + S`` is made only when ``S`` is 2 or more,
+because ``S`` = 1 is the next page.
+
+.. list-table::
+   :header-rows: 1
+
+   * - The lookup finds ``P``
+     - Reads
+   * - neither cached nor in flight (a miss)
+     - ``P``, then read-ahead of ``P + 1`` and ``P + S``
+   * - in flight
+     - read-ahead of ``P + 1`` and ``P + S`` (the lane takes the answer of the
+       read in flight)
+   * - cached, read ahead and not looked up before (first use)
+     - read-ahead of ``P + 1`` and ``P + S``
+   * - cached otherwise
+     - none
+
+A page read ahead counts as used once a lane has looked it up, also when that
+happened while its read was in flight. A read-ahead reads the entry only if the
+page is neither cached nor in flight and lies below PT_LENGTH. Otherwise it is
+dropped, without a fault or an event. Pages beyond the 2 GiB space (``P + 1``
+or ``P + S`` at 2^19 or above) are never read ahead.
+
+While the host keeps ``arready`` high, the reads obey three order rules:
+
+- The read of a miss leaves before its read-aheads.
+- A read-ahead leaves after the read of the page that led to it.
+- The read of ``P + 1`` leaves before the read of ``P + S`` of the same lookup.
+
+Reads of different lookups, lanes and streams may interleave in any way. Under
+AR back-pressure only the set of reads is fixed, because waiting reads then
+leave lowest ID first.
+
+Read-aheads wait in a queue of four and are looked up in cycles in which no
+lane asks for a lookup and an ID is free. One that finds the queue full is
+dropped, and its page is then read as a miss at its first use. With all eight
+IDs in use, a lane's miss is looked up again once an ID is free, and a
+read-ahead that found no ID goes back to the end of the queue. The order rules
+do not cover a read that had to wait for an ID.
+
+A fill takes a free way of its set, else the way less recently filled or hit.
+A page that was replaced is read again at its next use, as a miss, also if it
+had been read ahead and not used.
+
+A read that faults installs nothing. A lookup of its page while it is in
+flight takes the fault. A later lookup, or a read-ahead of that page, reads the
+entry again. A read-ahead that faults raises no event.
+
+An invalidation of a stream (a write to XLATE_INVALIDATE with its bit set, to
+its PT_BASE or to its PT_LENGTH) removes the stream's translations and
+read-ahead marks and keeps those of the other stream. A read of the stream
+still in flight then installs nothing, and a lookup of its page reads the entry
+again at once, so one entry can be in flight twice. Read-aheads still in the
+queue are looked up under the new registers. ``por_n`` and ``pcie_rst_n`` drop
+the cache, the queue and every read in flight. ``mac_rst_n`` clears PT_LENGTH,
+so every lookup faults until the table is configured again, and the writes
+that configure it invalidate the old translations.
 
 Write master
 ------------

@@ -304,6 +304,148 @@ class HostPageTables:
         return entry & ~(PAGE_BYTES - 1) & 0xFFFFFFFFFFFFFFFF
 
 
+# PAGE-TABLE READS
+
+class PageState:
+    def __init__(self, read, prefetched, installed, clock):
+        self.read = read                 # index of the read that brought the page
+        self.prefetched = prefetched     # read ahead and not yet used
+        self.installed = installed
+        self.clock = clock
+
+
+class ExpectedRead:
+    def __init__(self, address, after, minimum):
+        self.address = address
+        self.after = after
+        self.minimum = minimum
+        self.maximum = 1
+
+
+class TableReads:
+    """Page-table reads predicted from the lookups in packet order, each read answered at once."""
+
+    SETTLE_MARGIN_CYCLES = 200
+
+    def __init__(self, model):
+        self.model = model
+        self.reads = []
+        self.pages = {}                  # (stream, page) -> PageState
+        self.sets = {}                   # set -> [(stream, page)], least recently used first
+        self.errors = {}
+        self.packet_first_read = 0
+
+    def settle_cycles(self):
+        knobs = self.model.knobs
+        longest = max([delay for _, _, delay in self.model.page_table_preload.values()] + [0])
+        return 2 * (knobs[KNOB_READ_LATENCY] + knobs[KNOB_READ_JITTER] + longest) + self.SETTLE_MARGIN_CYCLES
+
+    def ordered(self):
+        return self.model.knobs[KNOB_AR_READY] >= 100
+
+    def begin_packet(self):
+        self.packet_first_read = len(self.reads)
+
+    def use(self, stream, page, geometry):
+        if page >= geometry[PT_LENGTH]:
+            return
+        key = (stream, page)
+        state = self.pages.get(key)
+        if state is None or not state.installed:
+            trigger = self.read(stream, page, geometry, None, False)
+        elif state.prefetched:
+            state.prefetched = False
+            trigger = state.read
+        elif self.in_flight(state):
+            # A use that merges with the page's read runs the read-ahead again,
+            # which reads a neighbour again if its read installed nothing.
+            self.touch(key)
+            self.read_ahead(stream, page, geometry, state.read, optional=True)
+            return
+        else:
+            self.touch(key)
+            return
+        self.touch(key)
+        self.read_ahead(stream, page, geometry, trigger)
+
+    def in_flight(self, state):
+        """Whether the page's read may still be out, so that a use can merge with it."""
+        return self.model.clock - state.clock < self.settle_cycles()
+
+    def read_ahead(self, stream, page, geometry, trigger, optional=False):
+        after = trigger
+        stride_pages = (geometry[STRIDE] >> 12) & 0xFFF
+        targets = [page + 1]
+        if stride_pages > 1:
+            targets.append(page + stride_pages)
+        for target in targets:
+            if target >= 1 << 19 or target >= geometry[PT_LENGTH]:
+                continue
+            state = self.pages.get((stream, target))
+            if state is not None and state.installed:
+                continue
+            if optional and state is None:
+                continue
+            after = self.read(stream, target, geometry, after, True, optional)
+
+    def read(self, stream, page, geometry, after, prefetch, optional=False):
+        """Adds the read of one entry and returns its index."""
+        key = (stream, page)
+        state = self.pages.get(key)
+        minimum = 0 if optional else 1
+        if state is not None and not state.installed and self.in_flight(state):
+            minimum = 0
+        address = geometry[PT_BASE] + 8 * page
+        index = len(self.reads)
+        self.reads.append(ExpectedRead(address, after if self.ordered() else None, minimum))
+        if address not in self.errors:
+            self.errors[address] = self.model.page_table_preload.get(address, (0, 0, 0))[1]
+        failed = self.errors[address] > 0
+        if failed:
+            self.errors[address] -= 1
+        entry = self.model.page_tables.words.get(address, 0)
+        installed = bool(entry & 1) and not failed
+        self.pages[key] = PageState(index, prefetch, installed, self.model.clock)
+        if installed:
+            self.install(key)
+        return index
+
+    def install(self, key):
+        ways = self.sets.setdefault(key[1] & 0xFF, [])
+        if key in ways:
+            ways.remove(key)
+        if len(ways) == 2:
+            evicted = ways.pop(0)
+            self.pages.pop(evicted, None)
+        ways.append(key)
+
+    def touch(self, key):
+        ways = self.sets.get(key[1] & 0xFF, [])
+        if key in ways:
+            ways.remove(key)
+            ways.append(key)
+
+    def invalidate(self, streams):
+        for key in [key for key in self.pages if key[0] in streams]:
+            self.pages.pop(key)
+        for ways in self.sets.values():
+            ways[:] = [key for key in ways if key[0] not in streams]
+
+    def reset(self, kind):
+        """A reset while the last packet is in a lane may cut its read-ahead short."""
+        if kind == "mgmt":
+            return
+        for read in self.reads[self.packet_first_read:]:
+            if read.after is not None:
+                read.minimum = 0
+        self.invalidate((0, 1))
+
+    def lines(self):
+        return [(read.maximum << 88) | (read.minimum << 80)
+                | ((NO_PREDECESSOR if read.after is None else read.after) << 64) | read.address
+                for read in self.reads]
+
+
 # HOST MEMORY IMAGE
 
 class ByteExpectation:
@@ -534,6 +676,7 @@ class ZcpModel:
         self.events_in_reset = False
         self.lossy_kept = 0
         self.placed_packets = 0
+        self.table_reads = TableReads(self)
 
     # STIMULUS
 
@@ -617,7 +760,7 @@ class ZcpModel:
         packet = RegisterWritePacket(writes, stream, bad)
         self.emit_beats(packet.beats())
         for number, value in packet.writes:
-            self.registers.write(number, value)
+            self.table_reads.invalidate(self.registers.write(number, value))
         for geometry in self.registers.streams:
             if geometry[PT_LENGTH]:
                 self.table_regions.add((geometry[PT_BASE], geometry[PT_BASE] + 8 * geometry[PT_LENGTH]))
@@ -784,12 +927,14 @@ class ZcpModel:
         """Per payload byte: (physical address, value, segment start). Stops at a fault."""
         placement = []
         pages = {}
+        self.table_reads.begin_packet()
         first_offset = (packet.packet_id - 1) * geometry[PAYLOAD_SIZE]
         for index in range(length):
             offset = first_offset + index
             virtual = virtual_address(offset, geometry, context.buffer_base, context.chunk_base)
             virtual_page = virtual // PAGE_BYTES
             if virtual_page not in pages:
+                self.table_reads.use(context.stream, virtual_page, geometry)
                 pages[virtual_page] = self.page_tables.lookup(geometry, virtual_page)
             physical_page = pages[virtual_page]
             if physical_page is None:
@@ -829,6 +974,7 @@ class ZcpModel:
     # RESETS
 
     def apply_reset(self, kind):
+        self.table_reads.reset(kind)
         if kind in ("por", "mac"):
             self.registers.clear()
         if kind == "por":
@@ -877,6 +1023,7 @@ class ZcpModel:
         config[8] = self.events.lossy_count
         config[9] = self.lossy_kept
         config[10] = len(regions)
+        config[11] = len(self.table_reads.reads)
         for knob, value in self.knobs.items():
             config[16 + knob] = value
         for index, (low, high) in enumerate(regions[:16]):
@@ -897,6 +1044,7 @@ class ZcpModel:
         write_hex(os.path.join(directory, "burst.hex"),
                   [(address << 96) | (instance << 80) | (index << 72) | (length << 64) | (first << 32) | last
                    for address, instance, index, length, first, last in bursts], 40)
+        write_hex(os.path.join(directory, "ar.hex"), self.table_reads.lines(), 24)
 
 
 def event_range(entry):

@@ -461,6 +461,7 @@ module zcp_tb;
       foreach (reads[index])
         if (reads[index].addr == address)
           fail($sformatf("second read of %016h while the first is in flight", address));
+    check_table_read(address);
     id_busy[id] = 1'b1;
     read.id = id;
     read.addr = address;
@@ -493,6 +494,79 @@ module zcp_tb;
       if (reads[candidates[index]].due < reads[chosen].due)
         chosen = candidates[index];
     return chosen;
+  endfunction
+
+  // PREDICTED PAGE-TABLE READS
+  // A read takes the first line of its address that still needs one, else the
+  // first with room, so that an optional read does not take the place of a
+  // later certain read of the same entry. A read that comes too early is
+  // counted once it has failed, to keep one error from failing its followers.
+  localparam int TABLE_READ_MAX = 4096;
+
+  logic [95:0] table_read_file [0:TABLE_READ_MAX-1];
+  int          table_read_count;
+  int          table_read_hits [0:TABLE_READ_MAX-1];
+  longint      table_reads_matched;
+
+  function automatic bit table_read_released(input int index);
+    int after;
+    after = int'(table_read_file[index][79:64]);
+    return after == NO_PREDECESSOR || table_read_file[after][87:80] == 8'd0 || table_read_hits[after] > 0;
+  endfunction
+
+  function automatic void check_table_read(input logic [63:0] address);
+    int matched;
+    int held;
+    int limit;
+    matched = -1;
+    held = -1;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int index = 0; index < table_read_count; index++) begin
+        limit = pass == 0 ? int'(table_read_file[index][87:80]) : int'(table_read_file[index][95:88]);
+        if (table_read_file[index][63:0] != address || table_read_hits[index] >= limit)
+          continue;
+        if (!table_read_released(index)) begin
+          if (held < 0)
+            held = index;
+          continue;
+        end
+        matched = index;
+        break;
+      end
+      if (matched >= 0)
+        break;
+    end
+    if (matched >= 0) begin
+      table_read_hits[matched]++;
+      table_reads_matched++;
+    end else if (held >= 0) begin
+      fail($sformatf("page-table read at %016h comes before the read at %016h that leads to it", address,
+                     table_read_file[int'(table_read_file[held][79:64])][63:0]));
+      table_read_hits[held]++;
+    end else begin
+      fail($sformatf("page-table read at %016h is not one of the predicted reads", address));
+    end
+  endfunction
+
+  function automatic void check_table_reads_done();
+    int missing;
+    int optional;
+    missing = 0;
+    optional = 0;
+    for (int index = 0; index < table_read_count; index++) begin
+      if (table_read_file[index][87:80] == 8'd0)
+        optional++;
+      if (table_read_hits[index] < int'(table_read_file[index][87:80])) begin
+        missing++;
+        if (missing <= 8)
+          fail($sformatf("predicted page-table read at %016h (line %0d) was never issued",
+                         table_read_file[index][63:0], index));
+      end
+    end
+    if (missing > 8)
+      fail($sformatf("%0d predicted page-table reads were never issued in all", missing));
+    $display("NOTE %0d page-table reads matched %0d predicted, %0d of them optional", table_reads_matched,
+             table_read_count, optional);
   endfunction
 
   // EVENT CHECKER
@@ -716,6 +790,16 @@ module zcp_tb;
       $readmemh({directory, "pt.hex"}, pt_file, 0, pt_count - 1);
     if (burst_count > 0)
       $readmemh({directory, "burst.hex"}, burst_file, 0, burst_count - 1);
+    table_read_count = int'(cfg_file[11]);
+    if (table_read_count > TABLE_READ_MAX) begin
+      $display("BENCH FAIL: case %s predicts too many page-table reads", test_name);
+      $fatal(1, "case files");
+    end
+    if (table_read_count > 0)
+      $readmemh({directory, "ar.hex"}, table_read_file, 0, table_read_count - 1);
+    for (int index = 0; index < table_read_count; index++)
+      table_read_hits[index] = 0;
+    table_reads_matched = 0;
 
     // EXPECTED MEMORY INDEX
     for (int index = 0; index < mem_count; index++) begin
@@ -1332,6 +1416,7 @@ module zcp_tb;
     check_memory();
     check_events();
     check_bursts();
+    check_table_reads_done();
     report_rate();
     $display("NOTE %0d beats accepted, %0d bursts written, %0d page-table reads, %0d events",
              beats_accepted, bursts_written, reads_issued, events_received);

@@ -4,8 +4,8 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
 
-from zcp_ref import (CaseBuilder, Packet, FORMAT_PAYLOAD, PAGE_BYTES, PT_BASE_0, PT_BASE_1, PT_LENGTH_DEFAULT,
-                     REG_XLATE_INVALIDATE, standard_setup)
+from zcp_ref import (CaseBuilder, Packet, FORMAT_PAYLOAD, PAGE_BYTES, PT_BASE, PT_BASE_0, PT_BASE_1, PT_LENGTH,
+                     PT_LENGTH_DEFAULT, REG_XLATE_INVALIDATE, STREAM_REGISTER_BASE, standard_setup)
 
 # BENCH EXTENSIONS
 FLAG_TEST_MODE = 32            # test_mode is checked during the first power-on reset
@@ -64,6 +64,56 @@ def case_corners():
     case.map_frame(0, PT_BASE_SHORT, **short)
     case.write_registers(case.configure_stream(0, pt_base=PT_BASE_SHORT, pt_length=0x10, **short))
     case.send_all(case.frame_packets(0, 0x6200, 5, 1024))
+    case.quiet()
+
+    # INVALIDATION OF THE STREAM THAT READ LAST
+    # Stream 0 made the last page-table reads, and its invalidation must leave
+    # stream 1's pages of the line-gap frame in place, so its next frame reads
+    # no entry.
+    case.write_registers([(REG_XLATE_INVALIDATE, 1)])
+    case.send_all(case.frame_packets(1, 0x0000_0077_0000_6101, 47, 256, extended=True, last_size=224))
+    case.quiet()
+
+    # READ-AHEAD MARKS IN BOTH WAYS
+    # Each frame covers two pages and ends in the page read ahead, so the page
+    # after it is read only by the read-ahead at that page's first use, and a
+    # lost read-ahead mark shows as a missing read. Stream 0 takes way 0 of
+    # sets 0x06, 0x07, 0x85 and 0x86, which puts stream 1's pages of those sets
+    # in way 1, once before and once after an invalidation of stream 1. Then
+    # stream 0 reads page 0x10EF ahead, and stream 1 misses page 0x2084, whose
+    # next page is cached, before page 0x10EF is first used.
+    two_pages = dict(width=1024, height=8, bytes_per_pixel=1, stride=1024, payload_size=1024,
+                     packet_count=8, chunk_base=0x0700_0000)
+    block = 0x6210
+
+    def two_page_frame(stream, page):
+        nonlocal block
+        case.write_registers(case.configure_stream(stream, **two_pages, buffer_base=page * PAGE_BYTES))
+        frame = case.frame_packets(stream, block, 8, 1024, extended=stream == 1)
+        block += 1
+        return frame
+
+    for page in (0x1085, 0x1006, 0x10EE):
+        case.map_frame(0, PT_BASE_0, **two_pages, buffer_base=page * PAGE_BYTES)
+    for page in (0x2084, 0x2006):
+        case.map_frame(1, PT_BASE_1, **two_pages, buffer_base=page * PAGE_BYTES)
+    case.write_registers([(STREAM_REGISTER_BASE[0] + PT_BASE, PT_BASE_0),
+                          (STREAM_REGISTER_BASE[0] + PT_LENGTH, PT_LENGTH_DEFAULT)])
+    for page in (0x1085, 0x1006):
+        case.send_all(two_page_frame(0, page))
+        case.quiet()
+    for repeat in range(2):
+        for page in (0x2085, 0x2006):
+            case.send_all(two_page_frame(1, page))
+            case.quiet()
+        if repeat == 0:
+            case.write_registers([(REG_XLATE_INVALIDATE, 2)])
+    last_read_ahead = two_page_frame(0, 0x10EE)
+    case.send_all(last_read_ahead[:5])
+    case.quiet()
+    case.send_all(two_page_frame(1, 0x2084))
+    case.quiet()
+    case.send_all(last_read_ahead[5:])
     case.quiet()
 
     # READ-AHEAD ANSWERED AFTER AN INVALIDATION
@@ -132,7 +182,7 @@ def case_corners():
 def write(directory):
     case = case_corners()
     case.write_case(directory)
-    for name in ("cfg", "stim", "mem", "evt", "pt", "burst"):
+    for name in ("cfg", "stim", "mem", "evt", "pt", "burst", "ar"):
         path = os.path.join(directory, name + ".hex")
         with open(path) as handle:
             lines = [line for line in handle.read().splitlines() if not line.startswith("//")]
