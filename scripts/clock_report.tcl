@@ -2,6 +2,7 @@
 set layout $::env(CHECK_LAYOUT)
 set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/func.sdc"}]
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : ""}]
 set report_file $::env(CHECK_REPORT)
 set settings [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : "flow/settings.tcl"}]
 foreach file $settings {
@@ -12,12 +13,61 @@ set latency_limit(clk_h) $clock_latency_max_divided
 set latency_limit(clk_q) $clock_latency_max_divided
 set skew_limit $clock_skew_max
 
+proc refuse {reason} {
+  puts "clock report: FAIL, $reason"
+  exit 1
+}
+
+# CORNER
+# Each corner takes the kit's RC rules for its own end of the spread, as sign-off does.
+set rc_ends {ss_100C_1v60 max ff_n40C_1v95 min}
+if {![dict exists $rc_ends $corner]} {
+  refuse "CHECK_CORNER is '$corner', not one of [dict keys $rc_ends]"
+}
+set rc_end [dict get $rc_ends $corner]
+set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc_end.calibre
+
+# SPEF OF THE CORNER
+# A SPEF does not record its RC rules, so the flow writes them beside it (SPEF.rules),
+# with the SPEF's sha256. A SPEF of the other corner, or one written again since, is
+# refused here before the long reads.
+if {$spef ne ""} {
+  set sidecar $spef.rules
+  if {![file isfile $spef]} {
+    refuse "no SPEF $spef"
+  }
+  if {![file isfile $sidecar]} {
+    refuse "no rules file $sidecar beside the SPEF, so its RC corner is unknown"
+  }
+  set record {}
+  set handle [open $sidecar]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^(\w+)\s+(\S+)\s*$} $line -> key value]} {
+      dict set record $key $value
+    }
+  }
+  close $handle
+  foreach key {rules sha256} {
+    if {![dict exists $record $key]} {
+      refuse "$sidecar has no $key line"
+    }
+  }
+  set spef_rules [dict get $record rules]
+  if {[file tail $spef_rules] ne [file tail $rc_rules]} {
+    refuse "$spef was extracted with [file tail $spef_rules], not the $rc_end rules ([file tail $rc_rules]) that $corner takes"
+  }
+  set hash [lindex [exec sha256sum $spef] 0]
+  if {$hash ne [dict get $record sha256]} {
+    refuse "$spef has sha256 $hash, but $sidecar records [dict get $record sha256]"
+  }
+}
+
 # LIBRARIES AND LAYOUT
-# Only the slow corner is loaded, because with several corners a generated clock's latency
-# mixes them.
+# One corner a session, because with several corners a generated clock's latency mixes
+# them. The SRAMs have only a typical view.
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
 set srams {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
-read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
 foreach sram $srams {
   read_liberty $kit/sky130_sram_macros/lib/${sram}_TT_1p8V_25C.lib
 }
@@ -46,6 +96,8 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # PARASITICS
+# Without a SPEF, as at the early stages, routes are extracted with the corner's rules and
+# a placement is estimated with the platform's nominal RC, and the report says which.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -54,27 +106,30 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 set platform $::env(FLOW_HOME)/platforms/sky130hd
+set estimated 0
 if {$spef ne ""} {
   read_spef $spef
-  set parasitics "from $spef"
+  set parasitics "read from $spef, extracted with $spef_rules"
 } elseif {$routed} {
   # The timer sees an extraction only through a SPEF, so it is written out and read back.
   set extracted [expr {[info exists ::env(CHECK_EXTRACTED)] ? $::env(CHECK_EXTRACTED) : "[file rootname $report_file].spef"}]
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $rc_rules
+  file mkdir [file dirname $extracted]
   write_spef $extracted
   read_spef $extracted
-  set parasitics "extracted from the routes"
+  set parasitics "extracted in this session with $rc_rules, since no SPEF was given"
 } else {
   source $platform/setRC.tcl
   estimate_parasitics -placement
-  set parasitics "estimated from placement"
+  set estimated 1
+  set parasitics "estimated from placement with the platform's nominal RC, not the $rc_end rules, since no SPEF was given"
 }
 
 # A SPEF whose names the timer can't match leaves nets without parasitics and gives only
 # warnings, so the run stops here instead. Tie cells and unused SRAM outputs have no wires,
 # which the 2% allows for.
-if {$parasitics ne "estimated from placement"} {
+if {!$estimated} {
   with_output_to_variable annotation {report_parasitic_annotation}
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
       ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
@@ -82,7 +137,7 @@ if {$parasitics ne "estimated from placement"} {
   }
   set nets [llength [[ord::get_db_block] getNets]]
   if {$partial > 0 || $unannotated > 0.02 * $nets} {
-    error "parasitics $parasitics leave $unannotated drivers bare and $partial in part, of $nets nets"
+    refuse "parasitics $parasitics leave $unannotated drivers bare and $partial in part, of $nets nets"
   }
 }
 
@@ -191,7 +246,8 @@ proc launching_pins {from to} {
 set failures 0
 set lines {}
 lappend lines "clock report of $layout"
-lappend lines "slow corner (ss_100C_1v60, SRAMs TT), parasitics $parasitics, late arrival of the active edge"
+lappend lines "corner $corner (SRAMs TT), late arrival of the active edge"
+lappend lines "parasitics $parasitics"
 lappend lines ""
 lappend lines [format "%-10s %6s %8s %8s %8s %8s %8s  %s" clock sinks first last limit skew limit verdict]
 foreach clock $domains {

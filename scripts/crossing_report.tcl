@@ -2,6 +2,7 @@
 set layout $::env(CHECK_LAYOUT)
 set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/func.sdc"}]
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : ""}]
 set report_file $::env(CHECK_REPORT)
 set table_file $::env(CHECK_TABLE)
 set settings [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : "flow/settings.tcl"}]
@@ -10,12 +11,61 @@ foreach file $settings {
 }
 set limit [expr {[info exists clock_crossing_max] ? $clock_crossing_max : $clock_skew_max}]
 
+proc refuse {reason} {
+  puts "crossing report: FAIL, $reason"
+  exit 1
+}
+
+# CORNER
+# Each corner takes the kit's RC rules for its own end of the spread, as sign-off does.
+set rc_ends {ss_100C_1v60 max ff_n40C_1v95 min}
+if {![dict exists $rc_ends $corner]} {
+  refuse "CHECK_CORNER is '$corner', not one of [dict keys $rc_ends]"
+}
+set rc_end [dict get $rc_ends $corner]
+set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc_end.calibre
+
+# SPEF OF THE CORNER
+# A SPEF does not record its RC rules, so the flow writes them beside it (SPEF.rules),
+# with the SPEF's sha256. A SPEF of the other corner, or one written again since, is
+# refused here before the long reads.
+if {$spef ne ""} {
+  set sidecar $spef.rules
+  if {![file isfile $spef]} {
+    refuse "no SPEF $spef"
+  }
+  if {![file isfile $sidecar]} {
+    refuse "no rules file $sidecar beside the SPEF, so its RC corner is unknown"
+  }
+  set record {}
+  set handle [open $sidecar]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^(\w+)\s+(\S+)\s*$} $line -> key value]} {
+      dict set record $key $value
+    }
+  }
+  close $handle
+  foreach key {rules sha256} {
+    if {![dict exists $record $key]} {
+      refuse "$sidecar has no $key line"
+    }
+  }
+  set spef_rules [dict get $record rules]
+  if {[file tail $spef_rules] ne [file tail $rc_rules]} {
+    refuse "$spef was extracted with [file tail $spef_rules], not the $rc_end rules ([file tail $rc_rules]) that $corner takes"
+  }
+  set hash [lindex [exec sha256sum $spef] 0]
+  if {$hash ne [dict get $record sha256]} {
+    refuse "$spef has sha256 $hash, but $sidecar records [dict get $record sha256]"
+  }
+}
+
 # LIBRARIES AND LAYOUT
-# Only the slow corner is loaded, because with several corners a generated clock's latency
-# mixes them.
+# One corner a session, because with several corners a generated clock's latency mixes
+# them. The SRAMs have only a typical view.
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
 set srams {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
-read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
 foreach sram $srams {
   read_liberty $kit/sky130_sram_macros/lib/${sram}_TT_1p8V_25C.lib
 }
@@ -44,6 +94,8 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # PARASITICS
+# Without a SPEF, as at the early stages, routes are extracted with the corner's rules and
+# a placement is estimated with the platform's nominal RC, and the report says which.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -52,27 +104,30 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 set platform $::env(FLOW_HOME)/platforms/sky130hd
+set estimated 0
 if {$spef ne ""} {
   read_spef $spef
-  set parasitics "from $spef"
+  set parasitics "read from $spef, extracted with $spef_rules"
 } elseif {$routed} {
   # The timer sees an extraction only through a SPEF, so it is written out and read back.
   set extracted [expr {[info exists ::env(CHECK_EXTRACTED)] ? $::env(CHECK_EXTRACTED) : "[file rootname $report_file].spef"}]
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $rc_rules
+  file mkdir [file dirname $extracted]
   write_spef $extracted
   read_spef $extracted
-  set parasitics "extracted from the routes"
+  set parasitics "extracted in this session with $rc_rules, since no SPEF was given"
 } else {
   source $platform/setRC.tcl
   estimate_parasitics -placement
-  set parasitics "estimated from placement"
+  set estimated 1
+  set parasitics "estimated from placement with the platform's nominal RC, not the $rc_end rules, since no SPEF was given"
 }
 
 # A SPEF whose names the timer can't match leaves nets without parasitics and gives only
 # warnings, so the run stops here instead. Tie cells and unused SRAM outputs have no wires,
 # which the 2% allows for.
-if {$parasitics ne "estimated from placement"} {
+if {!$estimated} {
   with_output_to_variable annotation {report_parasitic_annotation}
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
       ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
@@ -80,7 +135,7 @@ if {$parasitics ne "estimated from placement"} {
   }
   set nets [llength [[ord::get_db_block] getNets]]
   if {$partial > 0 || $unannotated > 0.02 * $nets} {
-    error "parasitics $parasitics leave $unannotated drivers bare and $partial in part, of $nets nets"
+    refuse "parasitics $parasitics leave $unannotated drivers bare and $partial in part, of $nets nets"
   }
 }
 
@@ -129,12 +184,33 @@ proc all_paths {from to} {
   error "more than 100000 paths from $from to $to reach one endpoint"
 }
 
+# A scan path ends on SCD and passes only buffers and inverters after the launching
+# register.
+proc scan_path {end} {
+  if {[get_property [get_property $end endpoint] lib_pin_name] ne "SCD"} {
+    return 0
+  }
+  set points [get_property $end points]
+  set launch_cell [get_full_name [get_cells -of_objects [get_property [lindex $points 0] pin]]]
+  foreach point [lrange $points 1 end-1] {
+    set cell [get_cells -of_objects [get_property $point pin]]
+    if {[get_full_name $cell] eq $launch_cell} continue
+    if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # REGISTER PAIRS
 # A pair is kept once, whatever the number of paths between its two registers. Paths that
-# start at a port have no launching register and are counted apart. Arrivals are read only
+# start or end at a port have no register there and are counted apart. Arrivals are read only
 # once every clock pair's paths are listed, because a timing query can free the path ends.
+# A pair is scan when every path between its registers is a scan path, and functional
+# otherwise.
 set clocks {clk clk_h clk_q}
 set pins {}
+set functional {}
 set gates {}
 foreach from $clocks {
   foreach to $clocks {
@@ -143,7 +219,9 @@ foreach from $clocks {
     foreach end [all_paths $from $to] {
       set launch [register_clock_pin [get_property $end startpoint]]
       set capture [get_property $end endpoint_clock_pin]
-      if {$launch eq "" || $capture eq ""} {
+      # An output delay taken at the mean arrival names a register's clock pin as its
+      # reference, so a path to a port can show that register as its capture.
+      if {$launch eq "" || $capture eq "" || [string first / [get_full_name [get_property $end endpoint]]] < 0} {
         incr port_paths($from,$to)
         continue
       }
@@ -158,7 +236,11 @@ foreach from $clocks {
         }
         continue
       }
-      dict set pins [list $from [get_full_name $launch] $to [get_full_name $capture]] [list $launch $capture]
+      set key [list $from [get_full_name $launch] $to [get_full_name $capture]]
+      dict set pins $key [list $launch $capture]
+      if {![dict exists $functional $key] && ![scan_path $end]} {
+        dict set functional $key 1
+      }
     }
   }
 }
@@ -167,7 +249,8 @@ dict for {key ends} $pins {
   lassign $ends launch capture
   set launch_time [clock_arrival $launch]
   set capture_time [clock_arrival $capture]
-  dict set pairs $key [list $launch_time $capture_time [expr {$capture_time - $launch_time}]]
+  set class [expr {[dict exists $functional $key] ? "functional" : "scan"}]
+  dict set pairs $key [list $launch_time $capture_time [expr {$capture_time - $launch_time}] $class]
 }
 
 # TABLE OF PAIRS
@@ -176,13 +259,14 @@ set rows {}
 dict for {key times} $pairs {
   lappend rows [concat $key $times [expr {abs([lindex $times 2])}]]
 }
-set rows [lsort -real -decreasing -index 7 $rows]
+set rows [lsort -real -decreasing -index 8 $rows]
 file mkdir [file dirname $table_file]
 set handle [open $table_file w]
-puts $handle [join {launch_clock launch_pin capture_clock capture_pin launch_arrival_ns capture_arrival_ns difference_ns} \t]
+puts $handle [join {launch_clock launch_pin capture_clock capture_pin launch_arrival_ns capture_arrival_ns difference_ns class} \t]
 foreach row $rows {
-  lassign $row from launch to capture launch_time capture_time difference
-  puts $handle [format "%s\t%s\t%s\t%s\t%.3f\t%.3f\t%.3f" $from $launch $to $capture $launch_time $capture_time $difference]
+  lassign $row from launch to capture launch_time capture_time difference class
+  puts $handle [format "%s\t%s\t%s\t%s\t%.3f\t%.3f\t%.3f\t%s" $from $launch $to $capture $launch_time $capture_time \
+    $difference $class]
 }
 close $handle
 
@@ -190,45 +274,79 @@ close $handle
 set failures 0
 set lines {}
 lappend lines "crossing report of $layout"
-lappend lines "slow corner (ss_100C_1v60, SRAMs TT), parasitics $parasitics, late arrival of the active edge"
+lappend lines "corner $corner (SRAMs TT), late arrival of the active edge, the pair limit bounding\
+ [expr {$rc_end eq "max" ? "setup" : "hold"}] across a crossing here"
+lappend lines "parasitics $parasitics"
 lappend lines "every register pair in $table_file"
 lappend lines ""
-lappend lines [format "%-6s %-6s %6s %7s %7s %10s %8s %6s %6s  %s" launch capture pairs launch capture port_paths worst limit over verdict]
+set format "%-6s %-6s %6s %10s %6s %7s %7s %10s %10s %8s %6s %6s  %s"
+lappend lines [format $format launch capture pairs functional scan launch capture port_paths worst_func worst_scan limit over verdict]
+set classes {functional scan}
+foreach class $classes {
+  set class_count($class) 0
+  set class_over($class) 0
+  set class_worst($class) ""
+}
 set total 0
 foreach from $clocks {
   foreach to $clocks {
     if {$from eq $to} continue
-    set count 0
-    set over 0
-    set worst 0.0
     set launches {}
     set captures {}
+    foreach class $classes {
+      set count($class) 0
+      set worst($class) ""
+    }
+    set over 0
     foreach row $rows {
-      lassign $row row_from launch row_to capture launch_time capture_time difference
+      lassign $row row_from launch row_to capture launch_time capture_time difference class
       if {$row_from ne $from || $row_to ne $to} continue
-      incr count
+      incr count($class)
       dict set launches $launch 1
       dict set captures $capture 1
-      if {abs($difference) > abs($worst)} {
-        set worst $difference
-        set worst_pair($from,$to) "$launch to $capture"
+      if {$worst($class) eq "" || abs($difference) > abs($worst($class))} {
+        set worst($class) $difference
+        set worst_pair($from,$to,$class) "$launch to $capture"
+      }
+      if {$class_worst($class) eq "" || abs($difference) > abs($class_worst($class))} {
+        set class_worst($class) $difference
       }
       if {abs($difference) > $limit} {
         incr over
+        incr class_over($class)
       }
     }
-    incr total $count
+    set pairs_here [expr {$count(functional) + $count(scan)}]
+    incr total $pairs_here
+    foreach class $classes {
+      incr class_count($class) $count($class)
+      if {$worst($class) eq ""} {
+        set worst($class) -
+      } else {
+        set worst($class) [format %.3f $worst($class)]
+      }
+    }
     set verdict [expr {$over ? "FAIL" : "ok"}]
     incr failures $over
-    lappend lines [format "%-6s %-6s %6d %7d %7d %10d %8.3f %6.3f %6d  %s" $from $to $count [dict size $launches] \
-      [dict size $captures] $port_paths($from,$to) $worst $limit $over $verdict]
+    lappend lines [format $format $from $to $pairs_here $count(functional) $count(scan) [dict size $launches] \
+      [dict size $captures] $port_paths($from,$to) $worst(functional) $worst(scan) [format %.3f $limit] $over $verdict]
   }
+}
+lappend lines ""
+foreach class $classes {
+  set worst_text -
+  if {$class_worst($class) ne ""} {
+    set worst_text [format %.3f $class_worst($class)]
+  }
+  lappend lines "$class pairs: $class_count($class), worst $worst_text ns, over the limit $class_over($class)"
 }
 lappend lines ""
 foreach from $clocks {
   foreach to $clocks {
-    if {[info exists worst_pair($from,$to)]} {
-      lappend lines "$from to $to worst: $worst_pair($from,$to)"
+    foreach class $classes {
+      if {[info exists worst_pair($from,$to,$class)]} {
+        lappend lines "$from to $to worst $class: $worst_pair($from,$to,$class)"
+      }
     }
   }
 }
@@ -261,9 +379,11 @@ if {!$total} {
   lappend lines "crossing report: FAIL, no register pair found between the clocks"
   incr failures
 } elseif {$failures} {
-  lappend lines "crossing report: FAIL, pairs over [format %.3f $limit] ns or gates below 0: $failures, of $total pairs and [dict size $gates] gates"
+  lappend lines "crossing report: FAIL, pairs over [format %.3f $limit] ns or gates below 0: $failures, of $total pairs\
+ ($class_count(functional) functional, $class_count(scan) scan) and [dict size $gates] gates"
 } else {
-  lappend lines "crossing report: PASS, $total pairs and [dict size $gates] clock gates"
+  lappend lines "crossing report: PASS, $total pairs ($class_count(functional) functional, $class_count(scan) scan)\
+ and [dict size $gates] clock gates"
 }
 file mkdir [file dirname $report_file]
 set handle [open $report_file w]
