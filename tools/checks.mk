@@ -12,19 +12,32 @@ POPPY ?= poppy
 
 CHECK_TOOL ?= $(LAYPNR)
 CHECK_TOOL_FLAGS ?=
+CHECK_THREADS ?= 4
 CHECK_REPORTS ?= $(BUILD)/reports
 CHECK_WORK ?= $(BUILD)/checks
 CHECK_SDC ?= constraints/func.sdc
 CHECK_SETTINGS ?= flow/settings.tcl
 CHECK_TIGHT := tests/cases/clock_limits_tight.tcl
 
-# The latest stage with a layout, unless CHECK_LAYOUT names one (a DEF, or the views' netlist
-# with its SPEF). The stage's SPEF from the flow serves where it is newer than the layout, and
-# the scripts extract their own otherwise.
+# The latest stage with a layout, unless CHECK_LAYOUT names one (a DEF, or a netlist with
+# its SPEFs).
 CHECK_STAGES := 5_eco 4_3_fill 3_2_clock_repair 3_1_clock_tree 2_3_detail_place
 CHECK_LAYOUT ?= $(firstword $(wildcard $(CHECK_STAGES:%=$(PNR_DIR)/%.def)))
-CHECK_SPEF ?= $(shell spef=$(basename $(CHECK_LAYOUT)).spef; [ -f "$(CHECK_LAYOUT)" ] && [ -f $$spef ] && \
-  { [ $$spef -nt $(CHECK_LAYOUT) ] || [ "$(suffix $(CHECK_LAYOUT))" = .v ]; } && echo $$spef)
+
+# PARASITICS BY CORNER
+# Each corner is timed in a session of its own, with the SPEF that the kit's rules for its
+# end of the RC spread made (max at ss, min at ff). The final layout always names both
+# SPEFs, so that a missing one fails. An earlier stage takes its own where they are newer
+# than the layout, and the scripts extract or estimate otherwise.
+CHECK_CORNERS := ss_100C_1v60 ff_n40C_1v95
+CHECK_RC_ss_100C_1v60 := MAX
+CHECK_RC_ff_n40C_1v95 := MIN
+check_stage_spef = $(if $(filter %/5_eco.def %/5_eco.odb,$(CHECK_LAYOUT)),$(basename $(CHECK_LAYOUT))_$(1).spef,\
+  $(shell spef=$(basename $(CHECK_LAYOUT))_$(1).spef; [ -f "$(CHECK_LAYOUT)" ] && [ -f $$spef ] && \
+  { [ $$spef -nt $(CHECK_LAYOUT) ] || [ "$(suffix $(CHECK_LAYOUT))" = .v ]; } && echo $$spef))
+CHECK_SPEF_MAX ?= $(call check_stage_spef,max)
+CHECK_SPEF_MIN ?= $(call check_stage_spef,min)
+corner_spef = $(strip $(CHECK_SPEF_$(CHECK_RC_$(1))))
 
 # A netlist given as the layout is simulated as it is. The views' netlist is taken for the
 # final stage once it is newer than the layout, and other stages have one written.
@@ -38,18 +51,18 @@ SCAN_NETLIST ?= $(strip $(if $(filter %.v,$(SCAN_LAYOUT)),$(SCAN_LAYOUT),\
 SCAN_SEED ?= 1
 
 .PHONY: clock-report crossing-report scan-sim check-fails clock-report-fails crossing-report-fails \
-  scan-sim-fails
+  scan-sim-fails spef-corner-fails
 
 # TIMING CHECKS
 # $(1) script, $(2) report name, $(3) verdict prefix, $(4) settings, $(5) report folder, $(6) work
-# folder, $(7) more environment. A run passes only with exit 0 and its PASS line, so a crash
-# or a missing input fails it.
+# folder, $(7) corner, $(8) SPEF, $(9) more environment. A run passes only with exit 0 and its
+# PASS line, so a crash or a missing input fails it.
 define timing_check
 test -f "$(CHECK_LAYOUT)" || { echo "$(3): FAIL, no layout (CHECK_LAYOUT=$(CHECK_LAYOUT))"; exit 1; }; \
   mkdir -p $(5) $(6); \
-  CHECK_LAYOUT=$(CHECK_LAYOUT) CHECK_SDC=$(CHECK_SDC) CHECK_SPEF="$(CHECK_SPEF)" CHECK_SETTINGS="$(4)" \
-  CHECK_REPORT=$(5)/$(2).txt CHECK_EXTRACTED=$(6)/$(2).spef $(7) \
-  $(CHECK_TOOL) $(CHECK_TOOL_FLAGS) -exit $(1) > $(6)/$(2).log 2>&1; \
+  CHECK_LAYOUT=$(CHECK_LAYOUT) CHECK_SDC=$(CHECK_SDC) CHECK_CORNER=$(7) CHECK_SPEF="$(8)" CHECK_SETTINGS="$(4)" \
+  CHECK_REPORT=$(5)/$(2).txt CHECK_EXTRACTED=$(6)/$(2).spef $(9) \
+  $(CHECK_TOOL) $(CHECK_TOOL_FLAGS) -threads $(CHECK_THREADS) -exit $(1) > $(6)/$(2).log 2>&1; \
   status=$$?; \
   if grep -q '^$(3) of ' $(6)/$(2).log; then sed -n '/^$(3) of /,$$p' $(6)/$(2).log; \
   else tail -20 $(6)/$(2).log; fi; \
@@ -57,11 +70,20 @@ test -f "$(CHECK_LAYOUT)" || { echo "$(3): FAIL, no layout (CHECK_LAYOUT=$(CHECK
     echo "$(3): failed, log in $(6)/$(2).log"; exit 1; fi
 endef
 
+# Every corner runs, whatever the one before gave, and the target fails if any did.
 clock-report:
-	@$(call timing_check,scripts/clock_report.tcl,clock_report,clock report,$(CHECK_SETTINGS),$(CHECK_REPORTS),$(CHECK_WORK),)
+	@failed=0; \
+	$(foreach corner,$(CHECK_CORNERS),\
+	  ( $(call timing_check,scripts/clock_report.tcl,clock_report_$(corner),clock report,$(CHECK_SETTINGS),$(CHECK_REPORTS),$(CHECK_WORK),$(corner),$(call corner_spef,$(corner)),) ) \
+	  || failed=$$((failed + 1)); ) \
+	echo "clock-report: $$failed of $(words $(CHECK_CORNERS)) corners failed"; [ $$failed -eq 0 ]
 
 crossing-report:
-	@$(call timing_check,scripts/crossing_report.tcl,crossing_report,crossing report,$(CHECK_SETTINGS),$(CHECK_REPORTS),$(CHECK_WORK),CHECK_TABLE=$(CHECK_REPORTS)/crossings.tsv)
+	@failed=0; \
+	$(foreach corner,$(CHECK_CORNERS),\
+	  ( $(call timing_check,scripts/crossing_report.tcl,crossing_report_$(corner),crossing report,$(CHECK_SETTINGS),$(CHECK_REPORTS),$(CHECK_WORK),$(corner),$(call corner_spef,$(corner)),CHECK_TABLE=$(CHECK_REPORTS)/crossings_$(corner).tsv) ) \
+	  || failed=$$((failed + 1)); ) \
+	echo "crossing-report: $$failed of $(words $(CHECK_CORNERS)) corners failed"; [ $$failed -eq 0 ]
 
 # SCAN SHIFT
 # No layout or netlist of the flow is a prerequisite here, because make would then run the
@@ -106,13 +128,15 @@ scan-sim:
 
 # CHECKS ON BAD INPUTS
 # Each check must refuse its bad input. The clock and crossing reports get limits that no
-# tree meets. The scan check gets the netlist with one flop's scan enable tied low, which
-# only the simulation can see, and with one flop's scan input tied low, which cuts a chain.
+# tree meets, at ss only. The scan check gets the netlist with one flop's scan enable tied
+# low, which only the simulation can see, and with one flop's scan input tied low, which
+# cuts a chain.
 CHECK_FAILS := $(CHECK_WORK)/fails
+FAILS_CORNER := $(firstword $(CHECK_CORNERS))
 
 clock-report-fails:
 	@mkdir -p $(CHECK_FAILS)
-	@if ( $(call timing_check,scripts/clock_report.tcl,clock_report,clock report,$(CHECK_SETTINGS) $(CHECK_TIGHT),$(CHECK_FAILS),$(CHECK_FAILS),) ) \
+	@if ( $(call timing_check,scripts/clock_report.tcl,clock_report,clock report,$(CHECK_SETTINGS) $(CHECK_TIGHT),$(CHECK_FAILS),$(CHECK_FAILS),$(FAILS_CORNER),$(call corner_spef,$(FAILS_CORNER)),) ) \
 	  > $(CHECK_FAILS)/clock_report.out 2>&1; then \
 	  cat $(CHECK_FAILS)/clock_report.out; echo "clock-report passed with $(CHECK_TIGHT)"; exit 1; fi
 	@test $$(grep -c '^clk.* FAIL .*skew' $(CHECK_FAILS)/clock_report.out) -eq 3 || \
@@ -122,7 +146,7 @@ clock-report-fails:
 
 crossing-report-fails:
 	@mkdir -p $(CHECK_FAILS)
-	@if ( $(call timing_check,scripts/crossing_report.tcl,crossing_report,crossing report,$(CHECK_SETTINGS) $(CHECK_TIGHT),$(CHECK_FAILS),$(CHECK_FAILS),CHECK_TABLE=$(CHECK_FAILS)/crossings.tsv) ) \
+	@if ( $(call timing_check,scripts/crossing_report.tcl,crossing_report,crossing report,$(CHECK_SETTINGS) $(CHECK_TIGHT),$(CHECK_FAILS),$(CHECK_FAILS),$(FAILS_CORNER),$(call corner_spef,$(FAILS_CORNER)),CHECK_TABLE=$(CHECK_FAILS)/crossings.tsv) ) \
 	  > $(CHECK_FAILS)/crossing_report.out 2>&1; then \
 	  cat $(CHECK_FAILS)/crossing_report.out; echo "crossing-report passed with $(CHECK_TIGHT)"; exit 1; fi
 	@grep -q '^crossing report: FAIL, pairs over' $(CHECK_FAILS)/crossing_report.out || \
@@ -146,22 +170,44 @@ scan-sim-fails:
 	  { cat $(CHECK_FAILS)/scan_trace.out; echo "scan-sim failed, but not in the trace"; exit 1; }
 	@echo "scan-sim refused both broken netlists as it should"
 
-check-fails: clock-report-fails crossing-report-fails scan-sim-fails
+# The clock report at ss gets the min SPEF, then that SPEF under a name with no rules file,
+# then under a name whose rules file is the max SPEF's. Each must stop before any timing.
+SPEF_FAILS := $(CHECK_FAILS)/spef
+define spef_refusal
+if ( $(call timing_check,scripts/clock_report.tcl,clock_report_$(1),clock report,$(CHECK_SETTINGS),$(SPEF_FAILS),$(SPEF_FAILS),$(FAILS_CORNER),$(2),) ) \
+  > $(SPEF_FAILS)/$(1).out 2>&1; then \
+  cat $(SPEF_FAILS)/$(1).out; echo "clock-report passed at $(FAILS_CORNER) with $(2)"; exit 1; fi; \
+  grep -q '^clock report: FAIL, .*$(3)' $(SPEF_FAILS)/$(1).out || \
+  { cat $(SPEF_FAILS)/$(1).out; echo "clock-report failed with $(2), but not for its $(4)"; exit 1; }; \
+  grep '^clock report: FAIL' $(SPEF_FAILS)/$(1).out
+endef
+
+spef-corner-fails:
+	@test -f "$(CHECK_SPEF_MIN)" || { echo "spef-corner-fails: no min SPEF (CHECK_SPEF_MIN=$(CHECK_SPEF_MIN))"; exit 1; }
+	@test -f "$(CHECK_SPEF_MAX).rules" || { echo "spef-corner-fails: no rules file $(CHECK_SPEF_MAX).rules"; exit 1; }
+	@mkdir -p $(SPEF_FAILS)
+	@$(call spef_refusal,wrong_rules,$(CHECK_SPEF_MIN),not the max rules,rules)
+	@ln -sf $(abspath $(CHECK_SPEF_MIN)) $(SPEF_FAILS)/unrecorded.spef
+	@rm -f $(SPEF_FAILS)/unrecorded.spef.rules
+	@$(call spef_refusal,unrecorded,$(SPEF_FAILS)/unrecorded.spef,no rules file,missing rules file)
+	@ln -sf $(abspath $(CHECK_SPEF_MIN)) $(SPEF_FAILS)/other_hash.spef
+	@cp $(CHECK_SPEF_MAX).rules $(SPEF_FAILS)/other_hash.spef.rules
+	@$(call spef_refusal,other_hash,$(SPEF_FAILS)/other_hash.spef,has sha256,hash)
+	@echo "clock-report refused the min SPEF at $(FAILS_CORNER), and a SPEF without or against its rules file, as it should"
+
+check-fails: clock-report-fails crossing-report-fails scan-sim-fails spef-corner-fails
 
 # RESET ASSERTION
-# One session for each mode and corner. With CHECK_PARASITICS, a folder of SPEFs named
-# by corner as sign-off leaves them, each corner reads its own, and otherwise the
-# layout's single SPEF or extraction serves both.
+# One session for each mode and corner, each corner with its own SPEF.
 .PHONY: reset-report reset-report-fails
 RESET_MODES := func shift
-RESET_CORNERS := ss_100C_1v60 ff_n40C_1v95
+RESET_CORNERS := $(CHECK_CORNERS)
 RESET_BAD_SDC := tests/cases/reset_clock_groups.sdc
-CHECK_PARASITICS ?=
 
 # $(1) mode, $(2) corner, $(3) SDC, $(4) report folder, $(5) work folder
 define reset_check
-$(call timing_check,scripts/reset_assert_report.tcl,reset_assert_$(1)_$(2),reset assert report,$(CHECK_SETTINGS),$(4),$(5),\
-  CHECK_SDC=$(3) CHECK_MODE=$(1) CHECK_CORNER=$(2) $(if $(CHECK_PARASITICS),CHECK_SPEF=$(CHECK_PARASITICS)/$(2).spef))
+$(call timing_check,scripts/reset_assert_report.tcl,reset_assert_$(1)_$(2),reset assert report,$(CHECK_SETTINGS),$(4),$(5),$(2),$(call corner_spef,$(2)),\
+  CHECK_SDC=$(3) CHECK_MODE=$(1))
 endef
 
 reset-report:
@@ -194,3 +240,51 @@ forwarded-clocks: $(HANDOFF_DIR)/MANIFEST
 	  if [ $$status -ne 0 ] || ! grep -q '^forwarded clocks: PASS' $(CHECK_WORK)/forwarded_clocks_$$corner.log; then \
 	    echo "forwarded clocks: failed, log in $(CHECK_WORK)/forwarded_clocks_$$corner.log"; exit 1; fi; \
 	done
+
+# COUPLING ON QUIET NETS
+# The reset, scan_en and test_mode trees, traced on the layout, and the share of coupling
+# in each net's capacitance on each corner's extraction. The signoff target gives the
+# sign-off extraction, and the ECO's SPEFs serve otherwise.
+.PHONY: coupling-report coupling-report-fails
+COUPLING_CEILING := 0.33
+COUPLING_LAYOUT ?= $(PNR_DIR)/5_eco.def
+COUPLING_SPEF_ss_100C_1v60 ?= $(PNR_DIR)/5_eco_max.spef
+COUPLING_SPEF_ff_n40C_1v95 ?= $(PNR_DIR)/5_eco_min.spef
+
+# $(1) corner, $(2) SPEF, $(3) ceiling, $(4) report folder, $(5) work folder
+define coupling_check
+test -f "$(COUPLING_LAYOUT)" || { echo "coupling report: FAIL, no layout $(COUPLING_LAYOUT)"; exit 1; }; \
+  test -f "$(2)" || { echo "coupling report: FAIL, no SPEF $(2)"; exit 1; }; \
+  mkdir -p $(4) $(5); \
+  CHECK_LAYOUT=$(COUPLING_LAYOUT) CHECK_CORNER=$(1) CHECK_TABLE=$(5)/quiet_nets_$(1).tsv \
+    $(LAYPNR) -threads $(CHECK_THREADS) -exit scripts/static_nets.tcl > $(5)/quiet_nets_$(1).log 2>&1 || \
+    { tail -5 $(5)/quiet_nets_$(1).log; echo "coupling report: FAIL, no table of quiet nets"; exit 1; }; \
+  grep '^static nets' $(5)/quiet_nets_$(1).log; \
+  $(PYTHON) scripts/coupling_report.py --spef $(2) --nets $(5)/quiet_nets_$(1).tsv --ceiling $(3) \
+    --report $(4)/coupling_report_$(1).txt
+endef
+
+coupling-report:
+	@failed=0; \
+	$(foreach corner,$(CHECK_CORNERS),\
+	  ( $(call coupling_check,$(corner),$(COUPLING_SPEF_$(corner)),$(COUPLING_CEILING),$(CHECK_REPORTS),$(CHECK_WORK)) ) \
+	  || failed=$$((failed + 1)); ) \
+	echo "coupling-report: $$failed of $(words $(CHECK_CORNERS)) corners failed"; [ $$failed -eq 0 ]
+
+# The report must refuse the ss extraction against a ceiling that every coupled net
+# passes, and the same SPEF with its coupling capacitors taken out.
+coupling-report-fails:
+	@mkdir -p $(CHECK_FAILS)
+	@if ( $(call coupling_check,$(FAILS_CORNER),$(COUPLING_SPEF_$(FAILS_CORNER)),0.01,$(CHECK_FAILS),$(CHECK_FAILS)) ) \
+	  > $(CHECK_FAILS)/coupling_ceiling.out 2>&1; then \
+	  cat $(CHECK_FAILS)/coupling_ceiling.out; echo "coupling-report passed with a ceiling of 0.01"; exit 1; fi
+	@grep '^coupling report: FAIL, [0-9]* nets over' $(CHECK_FAILS)/coupling_ceiling.out || \
+	  { cat $(CHECK_FAILS)/coupling_ceiling.out; echo "coupling-report failed, but not on its nets"; exit 1; }
+	@$(PYTHON) tests/cases/spef_ground_only.py $(COUPLING_SPEF_$(FAILS_CORNER)) $(CHECK_FAILS)/ground_only.spef
+	@if ( $(call coupling_check,$(FAILS_CORNER),$(CHECK_FAILS)/ground_only.spef,$(COUPLING_CEILING),$(CHECK_FAILS),$(CHECK_FAILS)) ) \
+	  > $(CHECK_FAILS)/coupling_ground.out 2>&1; then \
+	  cat $(CHECK_FAILS)/coupling_ground.out; echo "coupling-report passed a SPEF without coupling"; exit 1; fi
+	@grep '^coupling report: FAIL, .*no coupling capacitance' $(CHECK_FAILS)/coupling_ground.out || \
+	  { cat $(CHECK_FAILS)/coupling_ground.out; echo "coupling-report failed, but not for the missing coupling"; exit 1; }
+	@rm -f $(CHECK_FAILS)/ground_only.spef
+	@echo "coupling-report refused a ceiling of 0.01 and a SPEF without coupling, as it should"

@@ -127,13 +127,14 @@ $(PICTURES)/routed.png: $(PNR_DIR)/final.def flow/picture.tcl
 # own before the manifest is written.
 HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF_DIR)
 
-# The clock and crossing reports are taken where they passed after the layout's last
-# change, and made again otherwise.
+# The clock and crossing reports of both corners are taken where they passed after the
+# layout's last change, and made again otherwise.
 define handoff_report
-report=$(CHECK_REPORTS)/$(1).txt; \
-  if [ ! $$report -nt $(PNR_DIR)/5_eco.def ] || ! grep -q '^$(2): PASS' $$report; then \
-    $(MAKE) --no-print-directory $(subst _,-,$(1)) || exit 1; fi; \
-  cp $$report $(HANDOFF_DIR)/
+for report in $(foreach corner,$(CHECK_CORNERS),$(CHECK_REPORTS)/$(1)_$(corner).txt); do \
+    if [ ! $$report -nt $(PNR_DIR)/5_eco.def ] || ! grep -q '^$(2): PASS' $$report; then \
+      $(MAKE) --no-print-directory $(subst _,-,$(1)) || exit 1; break; fi; \
+  done; \
+  cp $(foreach corner,$(CHECK_CORNERS),$(CHECK_REPORTS)/$(1)_$(corner).txt) $(HANDOFF_DIR)/
 endef
 
 # A read-back passes only with exit 0 and its PASS line.
@@ -158,7 +159,7 @@ $(HANDOFF_DIR)/MANIFEST: $(PNR_DIR)/5_eco.def $(PNR_DIR)/final.gds $(VIEWS_DIR)/
 	$(call layout_step,handoff_sdc,VIEW_MODE=shift SDC_OUT=$(HANDOFF_DIR)/$(DESIGN)_shift.sdc,_shift)
 	@$(call handoff_report,clock_report,clock report)
 	@$(call handoff_report,crossing_report,crossing report)
-	cp $(CHECK_REPORTS)/crossings.tsv $(HANDOFF_DIR)/
+	cp $(foreach corner,$(CHECK_CORNERS),$(CHECK_REPORTS)/crossings_$(corner).tsv) $(HANDOFF_DIR)/
 	@$(call handoff_check,slow,HANDOFF_LIB=$(HANDOFF_DIR)/$(DESIGN)_ss_100C_1v60.lib)
 	@$(call handoff_check,fast,HANDOFF_LIB=$(HANDOFF_DIR)/$(DESIGN)_ff_n40C_1v95.lib)
 	@$(call handoff_check,func,HANDOFF_SDC=$(HANDOFF_DIR)/$(DESIGN)_func.sdc)
