@@ -76,7 +76,8 @@ $(PNR_STAMPS)/route.sha: $(PNR_DIR)/3_2_clock_repair.def FORCE | $(PNR_STAMPS)
 	  flow/fill.tcl,$(STAMP_WORDS))
 
 $(PNR_STAMPS)/eco.sha: $(PNR_DIR)/4_3_fill.def FORCE | $(PNR_STAMPS)
-	$(call stamp,$@,$< $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_COMMON) flow/eco.tcl $(wildcard flow/eco_edits.tcl),$(STAMP_WORDS))
+	$(call stamp,$@,$< $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_COMMON) flow/eco.tcl scripts/coupling_report.py \
+	  $(wildcard flow/eco_edits.tcl),$(STAMP_WORDS))
 
 $(PNR_STAMPS)/views.sha: $(PNR_DIR)/5_eco.def FORCE | $(PNR_STAMPS)
 	$(call stamp,$@,$< $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_COMMON) flow/views.tcl,$(STAMP_WORDS))
@@ -134,17 +135,23 @@ route-check-fails:
 	@echo "route check refused tests/cases/route_log_violations.log as it should"
 
 CI_STEPS := function-check synth route route-check views equivalence early-check check-floorplan \
-  xcheck reset-report route-check-fails check-floorplan-fails xcheck-fails reset-report-fails
+  xcheck reset-report coupling-report route-check-fails check-floorplan-fails xcheck-fails reset-report-fails \
+  coupling-report-fails
 
 ci: $(CI_STEPS)
 
 ci-steps:
 	@echo $(CI_STEPS)
 
+# The coupling report reads sign-off's own extraction of each corner.
+SIGNOFF_PARASITICS := $(SIGNOFF_DIR)/full/parasitics
+
 signoff: eco gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_DIR)/full
 	$(MAKE) clock-report crossing-report scan-sim xcheck reset-report check-fails xcheck-fails \
 	  reset-report-fails
+	$(MAKE) coupling-report coupling-report-fails $(foreach corner,ss_100C_1v60 ff_n40C_1v95,\
+	  COUPLING_SPEF_$(corner)=$(SIGNOFF_PARASITICS)/$(corner).spef)
 
 model:
 	$(MAKE) -C model

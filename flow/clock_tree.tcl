@@ -116,13 +116,14 @@ move_loads $register_pins $register_net
 # GATES
 # The clk gates stand up to 1 mm from the root. Hung on the trunk, their wire slowed the
 # divider flops' clock pins to 160 ps at the typical corner, and the gates' own to the
-# same, where sign-off allows 150. They hang on a buffer of their own at the root, and
-# each gate gets a buffer beside it.
-set gate_root_net [add_clock_cell $tree_buffer clk_gate_root $net $root_x [expr {$root_y - 2 * $row_height}]]
+# same, where sign-off allows 150. They hang on an inverter of their own at the root,
+# and each gate gets another beside it. Buffers there put four stages in front of the
+# lanes' gates, whose trees are the deepest of clk.
+set gate_root_net [add_clock_cell $tree_inverter clk_gate_root $net $root_x [expr {$root_y - 2 * $row_height}]]
 set index 0
 foreach iterm $gate_pins {
   lassign [[$iterm getInst] getLocation] x y
-  set gate_net [add_clock_cell $forward_buffer clk_gate_$index $gate_root_net \
+  set gate_net [add_clock_cell $forward_inverter clk_gate_$index $gate_root_net \
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu + $row_height}]]
   move_loads [list $iterm] $gate_net
   incr index
@@ -169,15 +170,18 @@ clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -apply_ndr n
 
 # BALANCE
 # Crossing pairs launch on one tree and capture on another, so every tap's leaf window
-# is centred on the latest one at the slow corner, with delay cells behind the taps. A
-# clk tap stops short of the insertion limit of clk, which lies below that of the
-# divided clocks.
+# is centred on the latest one at the slow corner, with delay cells behind the taps,
+# up to a target. Routed and extracted with the kit's max RC, the trees arrive about
+# 0.3 ns later than this placement estimate, and centred on the latest divided tap
+# (4.27 ns here) clk reached 4.634 ns against its 4.5 ns limit. The clk target leaves
+# that growth below the limit. The divided target sits 0.1 ns above it, so that the
+# far clk_h taps, which are later than the target and stay as built, add little skew.
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set ceilings [concat [lrepeat [llength $clk_taps] [expr {$clock_latency_max_clk - $balance_margin}]] \
-  [lrepeat [llength $divided_taps] [expr {$clock_latency_max_divided - $balance_margin}]]]
+set ceilings [concat [lrepeat [llength $clk_taps] $balance_target_clk] \
+  [lrepeat [llength $divided_taps] $balance_target_divided]]
 balance_trees $taps $ceilings
 
 # FORWARDED CLOCKS

@@ -580,3 +580,152 @@ proc report_reset_trees {} {
   }
   return $over
 }
+
+# QUIET NETS
+# The reset trees, from every RESET_B and SET_B pin back through buffers and inverters,
+# and the scan_en and test_mode trees, from their ports forward. All are constant in
+# functional mode, and a glitch coupled onto any of them corrupts state.
+proc is_repeater {inst} {
+  regexp {__(clk)?(buf|inv|bufinv)_\d+$} [[$inst getMaster] getName]
+}
+
+proc quiet_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] ni {RESET_B SET_B}} continue
+      set net [$iterm getNet]
+      while {$net ne "NULL" && ![dict exists $nets [$net getName]]} {
+        dict set nets [$net getName] $net
+        set driver NULL
+        foreach pin [$net getITerms] {
+          if {[$pin isOutputSignal]} {
+            set driver [$pin getInst]
+          }
+        }
+        if {$driver eq "NULL" || ![is_repeater $driver]} break
+        set net NULL
+        foreach pin [$driver getITerms] {
+          if {[$pin isInputSignal]} {
+            set net [$pin getNet]
+          }
+        }
+      }
+    }
+  }
+  foreach port {scan_en test_mode} {
+    set front [list [[$block findBTerm $port] getNet]]
+    while {[llength $front]} {
+      set next {}
+      foreach net $front {
+        if {[dict exists $nets [$net getName]]} continue
+        dict set nets [$net getName] $net
+        foreach pin [$net getITerms] {
+          if {[$pin isInputSignal] && [is_repeater [$pin getInst]]} {
+            set out [output_net_of [$pin getInst]]
+            if {$out ne "NULL"} {
+              lappend next $out
+            }
+          }
+        }
+      }
+      set front $next
+    }
+  }
+  return [dict values $nets]
+}
+
+# Double spacing left the worst of these nets with coupling at up to 0.56 of their
+# capacitance, on long met1 runs beside crossing and parallel signals. Each gets
+# wider spacing, and one that spans more than quiet_span_min runs on met3 and met4,
+# where the spacing rule pays most.
+proc protect_quiet_nets {} {
+  global quiet_spacing quiet_layers quiet_span_min
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  if {[$block findNonDefaultRule quiet_spacing] eq "NULL"} {
+    create_ndr -name quiet_spacing -spacing $quiet_spacing -width *1
+  }
+  set spaced 0
+  set lifted {}
+  foreach net [quiet_nets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ni {quiet_wide_spacing quiet_widest_spacing}} {
+      assign_ndr -ndr quiet_spacing -net [$net getName]
+    }
+    incr spaced
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    if {$span > $quiet_span_min} {
+      lappend lifted [get_nets [$net getName]]
+    }
+  }
+  if {[llength $lifted]} {
+    set_net_routing -layers $quiet_layers $lifted
+  }
+  puts "quiet nets: $spaced spaced, [llength $lifted] of them kept on $quiet_layers"
+}
+
+# VIA RESISTANCE
+# The cut layers' resistance as the technology LEF gives it, in place of the
+# platform's wire values, for extraction with the kit's rules.
+proc use_kit_via_resistance {} {
+  global tech_lef
+  set tech [ord::get_db_tech]
+  set lef [open $tech_lef]
+  set layer {}
+  set cut 0
+  set count 0
+  while {[gets $lef line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      [$tech findLayer $layer] setResistance $ohms
+      incr count
+      set cut 0
+    }
+  }
+  close $lef
+  if {$count == 0} {
+    error "no cut resistance found in $tech_lef"
+  }
+}
+
+# The quiet nets with the capacitance of their loads' pins at the first library read,
+# as the coupling report takes them
+proc write_quiet_table {file} {
+  set table [open $file w]
+  puts $table "net\ttree\tpin_pf"
+  foreach net [quiet_nets] {
+    if {[$net isSpecial]} continue
+    set capacitance 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set port [lindex [get_lib_pins -quiet */[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]] 0]
+      if {$port ne ""} {
+        set capacitance [expr {$capacitance + [get_property $port capacitance]}]
+      }
+    }
+    puts $table [format "%s\tquiet\t%.6f" [$net getName] $capacitance]
+  }
+  close $table
+}

@@ -5,18 +5,34 @@ load_stage 4_3_fill all
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
+# The own timing reports refuse a SPEF whose rules are not their corner's, so each
+# file is written with a note of its rules and its checksum.
+proc write_spef_rules {spef rules} {
+  set sum [lindex [exec sha256sum $spef] 0]
+  set note [open $spef.rules w]
+  puts $note "rules $rules"
+  puts $note "sha256 $sum"
+  close $note
+}
+
 # PARASITICS
 # The repairs read the kit's rules for each end of the RC spread, slow scenes at max
 # and fast at min, as sign-off does. With the platform's nominal rules, the last round
 # passed a net at 0.7584 ns of slew and a path at -0.0013 ns that sign-off then failed.
-# The timer sees an extraction only through a SPEF.
+# The timer sees an extraction only through a SPEF. The platform's wire values set
+# via3 and via4 at a tenth of the kit's resistance and less, so the extraction takes
+# the cuts' own values from the technology LEF, as sign-off does; without them the
+# clk tree read 0.16 ns early at ss.
 # Each scene reads its own file. A scene defined again would not replace the first,
 # and both would be timed.
 proc read_corner_parasitics {name} {
   global results
+  use_kit_via_resistance
   foreach end {max min} {
-    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$end.calibre
+    set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$end.calibre
+    extract_parasitics -ext_model_file $rules
     write_spef $results/${name}_$end.spef
+    write_spef_rules $results/${name}_$end.spef $rules
   }
   foreach {scene end} {func_slow max shift_slow max func_fast min shift_fast min} {
     read_spef -corner $scene $results/${name}_$end.spef
@@ -26,6 +42,62 @@ read_corner_parasitics 4_3_fill
 report_tns
 report_wns
 report_worst_slack -min
+
+# COUPLING
+# A quiet net whose coupling still exceeds quiet_repair_ceiling of its capacitance on
+# either extraction has long neighbours within the spacing rule's reach on met3 or
+# met4, whose thick sides couple most. Such a net is routed again with a wider rule,
+# and with the widest if it is still over, which only these few nets can afford. This
+# comes ahead of the timing rounds, so that they see the new routes.
+set coupling_script [file join [file dirname [info script]] .. scripts coupling_report.py]
+create_ndr -name quiet_wide_spacing -spacing $quiet_wide_spacing -width *1
+create_ndr -name quiet_widest_spacing -spacing $quiet_widest_spacing -width *1
+set widened {}
+set parasitics 4_3_fill
+for {set round 0} {$round < $quiet_repair_rounds} {incr round} {
+  write_quiet_table $results/quiet_nets.tsv
+  set names {}
+  foreach end {max min} {
+    file delete $results/quiet_over.txt
+    catch {exec python3 $coupling_script --spef $results/${parasitics}_$end.spef --nets $results/quiet_nets.tsv \
+      --ceiling $quiet_repair_ceiling --report $reports/coupling_eco_${round}_$end.txt --over $results/quiet_over.txt}
+    if {![file exists $results/quiet_over.txt]} {
+      error "coupling report wrote no list of nets over the ceiling"
+    }
+    set listing [open $results/quiet_over.txt]
+    lappend names {*}[split [string trim [read $listing]] "\n"]
+    close $listing
+  }
+  set names [lsort -unique [lsearch -all -inline -not -exact $names {}]]
+  puts "eco: coupling round $round, [llength $names] quiet nets over $quiet_repair_ceiling"
+  if {![llength $names]} break
+  remove_fillers
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$name in $widened} {
+      assign_ndr -ndr quiet_widest_spacing -net $name
+    } else {
+      assign_ndr -ndr quiet_wide_spacing -net $name
+      lappend widened $name
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer met1 -top_routing_layer $top_signal_layer \
+    -output_drc $reports/eco_drc.rpt -verbose 1
+  for {set antenna_round 0} {$antenna_round < $antenna_eco_rounds} {incr antenna_round} {
+    set faults [check_antennas -report_file $reports/antenna_eco.rpt]
+    if {![string is integer -strict $faults] || $faults == 0} break
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $antenna_margin
+    detailed_route -bottom_routing_layer met1 -top_routing_layer $top_signal_layer \
+      -output_drc $reports/eco_drc.rpt -verbose 1
+  }
+  read_corner_parasitics 5_eco_round
+  set parasitics 5_eco_round
+}
 
 # ROUNDS
 # A round repairs on the extracted routes, legalizes the new and resized cells with
@@ -107,6 +179,7 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  protect_quiet_nets
   global_route -end_incremental
   detailed_route -bottom_routing_layer met1 -top_routing_layer $top_signal_layer \
     -output_drc $reports/eco_drc.rpt -verbose 1
@@ -147,9 +220,7 @@ check_placement
 save_stage 5_eco
 
 # REPORTS
-# The own timing checks read the layout's SPEF with the platform's nominal rules.
-extract_parasitics -ext_model_file $rc_rules
-write_spef $results/5_eco.spef
+# The own timing checks read these SPEFs, one corner a session.
 read_corner_parasitics 5_eco
 report_reset_trees
 report_tns

@@ -11,6 +11,9 @@ set_global_routing_layer_adjustment met2 $route_adjust_met2
 set_global_routing_layer_adjustment met3 $route_adjust_met3
 set_global_routing_layer_adjustment met4 $route_adjust_met4
 
+# QUIET NETS
+protect_quiet_nets
+
 # GLOBAL ROUTE
 global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
 
@@ -28,6 +31,8 @@ repair_test_nets $test_slew_margin
 set_placement_padding -masters $padded_cells -left $place_padding -right $place_padding
 detailed_placement
 check_placement
+
+protect_quiet_nets
 
 # Repair puts in some thousand hold buffers. An incremental route would keep the first
 # routes' overflow and add to it, so every net is routed again.

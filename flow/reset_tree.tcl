@@ -97,9 +97,12 @@ proc cut_points {points count} {
 
 # A buffer that drives the points' pins, or the buffers of its parts, at their mean.
 # Returns its place and input pin.
-proc build_reset_node {domain points net} {
+proc build_reset_node {domain points net {fanout {}}} {
   global reset_leaf_fanout reset_leaf_span reset_leaf_buffer reset_branch_buffer reset_branch_fanout \
     reset_branch_reach built
+  if {$fanout eq {}} {
+    set fanout $reset_branch_fanout
+  }
   set block [ord::get_db_block]
   set xs [lmap point $points {lindex $point 0}]
   set ys [lmap point $points {lindex $point 1}]
@@ -113,7 +116,7 @@ proc build_reset_node {domain points net} {
     set master $reset_branch_buffer
     set loads {}
     lassign [points_mean $points] x y
-    foreach part [cut_points $points $reset_branch_fanout] {
+    foreach part [cut_points $points $fanout] {
       if {[llength $part] == 1} {
         lappend loads [lindex $part 0 2]
         continue
@@ -278,7 +281,7 @@ foreach {domain cells} $domains {
   # reset_leaf_span, or no more pins than a branch. Each part and each larger set on the way gets a buffer at its
   # mean, so every wire runs to the middle of a part.
   set built {}
-  build_reset_node $domain $points $root
+  build_reset_node $domain $points $root $reset_top_fanout
   # Kept as built, since timing repair would take the tree apart again.
   foreach inst $built {
     $inst setDoNotTouch 1
@@ -288,19 +291,6 @@ foreach {domain cells} $domains {
     [llength $inverted_loads] inverted loads, [llength $built] buffers, root [$root getName] at\
     ([format %.1f $centre_x], [format %.1f $centre_y]) um, [llength $buffers] old buffers removed"
 }
-
-# SPACING
-# A tree net routed beside a switching wire could be pulled towards the other rail
-# and clear registers. Every tree net gets twice the spacing rule on each layer.
-create_ndr -name reset_spacing -spacing *2 -width *1
-set spaced 0
-foreach net [$block getNets] {
-  if {[regexp {^reset_(c|h|q|inverted)_} [$net getName]]} {
-    assign_ndr -ndr reset_spacing -net [$net getName]
-    incr spaced
-  }
-}
-puts "reset trees: $spaced nets at twice the spacing"
 
 # LEGALIZE
 set_placement_padding -masters $padded_cells -left $place_padding -right $place_padding

@@ -76,8 +76,9 @@ set reset_inverter sky130_fd_sc_hd__inv_4
 set reset_leaf_fanout 12
 set reset_leaf_span 300.0          ;# um, half perimeter of a leaf group at most
 set reset_branch_fanout 4
+set reset_top_fanout 6            ;# parts below the root buffer
 set reset_branch_reach 500.0       ;# um from a buffer to the next before a repeater
-set reset_insertion_max 4.0        ;# ns from the top buffer to every reset pin, slow corner
+set reset_insertion_max 5.0        ;# ns from the top buffer to every reset pin, slow corner
 
 # CLOCK TREE
 set clock_root_x 0.43
@@ -98,13 +99,23 @@ set cts_root_buffer sky130_fd_sc_hd__clkinv_16
 set cts_sink_cluster 40
 set pad_cells {{sky130_fd_sc_hd__clkdlybuf4s50_2 1.2} {sky130_fd_sc_hd__clkdlybuf4s25_2 0.8} {sky130_fd_sc_hd__clkdlybuf4s18_2 0.6} {sky130_fd_sc_hd__clkbuf_8 0.3}}
 set balance_tolerance 0.15
-set balance_margin 0.1             ;# window centres below the insertion limits
+set balance_target_clk 4.10        ;# ns, placement estimate, latest window centre of a clk tap
+set balance_target_divided 4.20    ;# ns, the same for the clk_h and clk_q taps
 set balance_rounds 12
 set forward_buffer sky130_fd_sc_hd__clkbuf_8
 set forward_inverter sky130_fd_sc_hd__clkinv_8
 set clock_skew_max 0.6
 set clock_latency_max_clk 4.5
 set clock_latency_max_divided 5.0
+
+# QUIET NETS
+set quiet_spacing {li1:met2 *2 met3:met5 *3}
+set quiet_layers met3-met4
+set quiet_span_min 25.0            ;# um, half perimeter above which a net leaves met1 and met2
+set quiet_wide_spacing {li1:met2 *3 met3:met5 *6}
+set quiet_widest_spacing {li1:met2 *4 met3:met5 *10}
+set quiet_repair_ceiling 0.30      ;# coupling share, below the 0.33 of the supply allowed
+set quiet_repair_rounds 4
 
 # REPAIR
 set hold_margin 0.1

@@ -39,6 +39,7 @@ set_propagated_clock [all_clocks]
 # min), as sign-off does, and not the platform's nominal ones that the flow repairs with.
 set rc_end [dict get {slow max fast min} $corner]
 set spef $views/[expr {$corner eq "slow" ? $design : "${design}_$corner"}].spef
+use_kit_via_resistance
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc_end.calibre
 write_spef $spef
 read_spef $spef
