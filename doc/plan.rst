@@ -248,6 +248,43 @@ In shift mode the dividers and the reset synchronizers are bypassed. There are
 16 scan chains, stitched by location after global placement, all on the clk
 tree in shift mode.
 
+Each reset leaves its synchronizer through the bypass mux and reaches its
+reset pins through a tree of buffers. Its target comes from the recovery
+check of clk, the fastest domain, at ss with max RC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - clk period
+     - 8.928
+   * - setup uncertainty
+     - -0.27
+   * - synchronizer clock-to-output, bypass mux and its buffer
+     - -1.51
+   * - recovery time of the reset pins, counted as 0 where the library's is
+       negative
+     - 0.00
+   * - margin for repair, OCV and the spread of the clk tree
+     - -2.15
+   * - tree, from its top buffer to every reset pin
+     - 5.00
+
+The shift mode bounds the path from ``por_n`` to every reset pin to one clk
+period (8.928 ns), with the input buffer and bypass mux at about 1.5 ns, which
+a 5.0 ns tree also meets with 2 ns to spare.
+
+The reset trees, the ``scan_en`` tree and the ``test_mode`` tree are constant
+in functional mode, and a glitch coupled onto any of their nets can clear or
+corrupt registers, which no timing check sees. The glitch on each of these
+nets must stay below one third of the supply. The receiving gates switch at
+about half the supply, so this keeps a sixth of the supply in hand for the
+spread of that threshold and for noise on the rails. The bound on the glitch
+is the net's coupling capacitance over its total capacitance, wire and pins,
+with every neighbour switching at once and the driver's hold ignored. Both
+extractions, with the kit's max and min rules, must meet it.
+
 Port budgets
 ------------
 
