@@ -567,6 +567,10 @@ that domain stay low.
 
 An access in the first cycle after a reset ends is accepted normally.
 
+Once ``pcie_rst_n`` is high again, the block writes nothing and raises no
+event for a packet that it took before the reset. Events raised before the
+reset that still wait in the event port leave in order.
+
 Rate
 ----
 
@@ -577,3 +581,63 @@ CHUNK_BASE are all multiples of 32 bytes, the chunk region starts in the
 image's last page or the page after it (so that read-ahead reaches it), and
 the host answers reads within 1 us. For other geometries the rate is lower and is stated in the README with
 the run that measured it.
+
+Ingress capacity under a stalled write master
+---------------------------------------------
+
+While the host takes no writes (``awready`` and ``wready`` low), the block
+goes on taking ingress beats until its buffers are full, and then holds
+``s_axis_tready`` low until writes resume. A lane takes a new packet only
+once its current one has ended, which needs the write master, so the two
+lanes hold one packet each. The buffers are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Contents
+   * - Write master
+     - 5 committed bursts (4 queued and 1 in the AW register)
+   * - Staging
+     - 16 slots of one burst each, shared by the write master and the lanes
+   * - Each lane
+     - A burst waiting to commit and 4 open bursts, one slot each, and a spare
+       slot. 48 beats in its FIFO and 1 beat in its hold register
+   * - Parser
+     - 4 beats (decode stage, output stage, skid register and lane port)
+   * - Ingress
+     - 2 beats
+
+The figure below is exact for one traffic pattern, and the bench checks it.
+Stream 0 has standard headers, 96-byte lines on a 128-byte stride (so every
+burst is one line of three words and takes one slot), PAYLOAD_SIZE 3,840 and
+bases that are multiples of 32. Writes stall from an idle block while a
+payload packet of 1,536 bytes and then packets of 3,840 bytes arrive back to
+back. The block takes 182 beats before ``s_axis_tready`` falls:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Beats
+     - Derivation
+   * - Lane 0
+     - 97
+     - The whole first packet (8 + 1,536 bytes). Its first 5 bursts are in the
+       write master and the next 5 in lane 0's slots (960 bytes, beats 0 to 59),
+       beat 60 is in the hold register and beats 61 to 96 in the FIFO
+   * - Lane 1
+     - 79
+     - Beats 0 to 78 of the second packet. 5 bursts are in lane 1's slots
+       (480 bytes, beats 0 to 29), beat 30 is in the hold register and 48 beats
+       in the FIFO
+   * - Parser and ingress
+     - 6
+     - Beats 79 to 84 of the second packet
+   * - Total
+     - 182
+     -
+
+All 16 staging slots are then in use: 5 by the write master, 6 by lane 0
+(with its spare) and 5 by lane 1, which waits for its spare. A slot that is
+never freed lowers the figure, to 181 beats when one slot is lost.

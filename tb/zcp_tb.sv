@@ -21,6 +21,8 @@ module zcp_tb;
   localparam int OP_PT_WRITE = 7;
   localparam int OP_B_ERROR = 8;
   localparam int OP_KNOB = 9;
+  localparam int OP_CAPACITY = 10;
+  localparam int OP_EVENT_FENCE = 11;
 
   // KNOBS
   localparam int KNOB_AW_READY = 0;
@@ -230,6 +232,66 @@ module zcp_tb;
     endcase
   endfunction
 
+  // CAPACITY AND RESET FENCES
+  // A capacity probe holds the write master stalled and counts the ingress
+  // beats taken meanwhile. A fence retires the events and host pages of the
+  // traffic before a PCIe reset once the reset is released.
+  localparam int CAPACITY_SETTLED_CYCLES = 400;
+
+  bit     capacity_active;
+  longint capacity_expected;
+  longint capacity_count;
+  longint capacity_blocked;
+  int     evt_fence;
+  bit     fenced_pages [longint];
+
+  initial begin
+    capacity_active = 1'b0;
+    evt_fence = 0;
+  end
+
+  function automatic void start_capacity(input logic [127:0] data);
+    capacity_active = 1'b1;
+    capacity_expected = longint'(data[63:32]);
+    capacity_count = 0;
+    capacity_blocked = 0;
+    knob[KNOB_WRITE_STALL] = int'(data[31:0]);
+  endfunction
+
+  function automatic void step_capacity(input bit offered, input bit accepted);
+    if (!capacity_active)
+      return;
+    if (accepted)
+      capacity_count++;
+    capacity_blocked = (offered && !accepted) ? capacity_blocked + 1 : 0;
+  endfunction
+
+  // Called on each clk_h edge, after the stall count has moved.
+  function automatic void check_capacity();
+    if (!capacity_active || knob[KNOB_WRITE_STALL] != 0)
+      return;
+    capacity_active = 1'b0;
+    $display("NOTE %0t: %0d ingress beats taken with writes stalled, %0d expected", $realtime, capacity_count,
+             capacity_expected);
+    if (capacity_blocked < CAPACITY_SETTLED_CYCLES)
+      fail($sformatf("ingress not held for %0d clk cycles at the end of the write stall", CAPACITY_SETTLED_CYCLES));
+    else if (capacity_count != capacity_expected)
+      fail($sformatf("%0d ingress beats taken with writes stalled, expected %0d", capacity_count,
+                     capacity_expected));
+  endfunction
+
+  function automatic void set_fence(input logic [127:0] data);
+    evt_fence = int'(data[15:0]);
+    if (data[127:64] != '0)
+      fenced_pages[longint'(data[127:76])] = 1'b1;
+  endfunction
+
+  function automatic void check_fenced_page(input logic [63:0] address);
+    if (fenced_pages.exists(longint'(address[63:12])))
+      fail($sformatf("burst at %016h writes the page of a packet cut by a PCIe reset after the release",
+                     address));
+  endfunction
+
   // HOST MEMORY AND ITS EXPECTATION
   logic [255:0] host_data    [longint];
   logic [31:0]  host_written [longint];
@@ -339,6 +401,8 @@ module zcp_tb;
       if (beats[beat].last != (beat == last_index))
         fail($sformatf("wlast %0d on beat %0d of the burst at %016h with awlen %0d",
                        beats[beat].last, beat, aw.addr, aw.len));
+
+    check_fenced_page(aw.addr);
 
     // BYTES
     first_byte = 1'b1;
@@ -607,7 +671,7 @@ module zcp_tb;
     context_number = word[26:25];
     stream = word[27];
     for (int index = 0; index < evt_count; index++) begin
-      if (evt_hits[index] >= evt_max[index])
+      if (evt_hits[index] >= evt_max[index] || index < evt_fence)
         continue;
       key = evt_key[index];
       context_checked = (key != NO_KEY) && ((evt_mask[index] & CONTEXT_BITS) != 0);
@@ -1173,6 +1237,14 @@ module zcp_tb;
           knob[int'(argument[27:24])] = int'(argument[23:0]);
           stim_index++;
         end
+        OP_CAPACITY: begin
+          start_capacity(line[127:0]);
+          stim_index++;
+        end
+        OP_EVENT_FENCE: begin
+          set_fence(line[127:0]);
+          stim_index++;
+        end
         default: begin
           fail($sformatf("unknown stimulus operation %0d at line %0d", op, stim_index));
           stim_index++;
@@ -1219,6 +1291,7 @@ module zcp_tb;
     bit accepted;
     offered = s_axis_tvalid;
     accepted = s_axis_tvalid && snap_tready;
+    step_capacity(offered, accepted);
     if (window_active) begin
       window_cycles++;
       if (offered)
@@ -1253,20 +1326,24 @@ module zcp_tb;
     b_beat_t response;
     bit force_ready;
     bit write_open;
+    bit host_taking;
     h_cycle++;
     force_ready = forced_ready > 0;
 
     // HANDSHAKES AT THIS EDGE
     // Nothing is taken while the power-on reset is low: the outputs mean nothing
-    // until the reset has acted.
-    if (snap_awvalid && m_axi_wr_awready) begin
+    // until the reset has acted. A host held by pcie_rst_n records nothing
+    // either, because a W beat taken after the flush at the fall would be
+    // paired with the wrong AW.
+    host_taking = !partner_in_reset(RESET_PCIE);
+    if (snap_awvalid && m_axi_wr_awready && host_taking) begin
       aw.addr = snap_awaddr;
       aw.len = snap_awlen;
       aw.size = snap_awsize;
       aw.burst = snap_awburst;
       aw_queue.push_back(aw);
     end
-    if (snap_wvalid && m_axi_wr_wready) begin
+    if (snap_wvalid && m_axi_wr_wready && host_taking) begin
       w.data = snap_wdata;
       w.strb = snap_wstrb;
       w.last = snap_wlast;
@@ -1278,7 +1355,7 @@ module zcp_tb;
         host_acked[longint'(response.addr >> 5) + beat] = 1'b1;
       m_axi_wr_bvalid = 1'b0;
     end
-    if (snap_arvalid && m_axi_rd_arready)
+    if (snap_arvalid && m_axi_rd_arready && host_taking)
       accept_read(snap_arid, snap_araddr, snap_arlen, snap_arsize, snap_arburst);
     if (m_axi_rd_rvalid && snap_rready) begin
       read = reads[r_pending_index];
@@ -1293,6 +1370,7 @@ module zcp_tb;
     write_open = knob[KNOB_WRITE_STALL] == 0;
     if (!write_open)
       knob[KNOB_WRITE_STALL]--;
+    check_capacity();
     m_axi_wr_awready = por_n && write_open && (force_ready || chance(knob[KNOB_AW_READY]));
     m_axi_wr_wready = por_n && write_open && (force_ready || chance(knob[KNOB_W_READY]));
     m_axi_rd_arready = por_n && (force_ready || chance(knob[KNOB_AR_READY]));

@@ -5,11 +5,17 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
 
 from zcp_ref import (CaseBuilder, Packet, FORMAT_PAYLOAD, PAGE_BYTES, PT_BASE, PT_BASE_0, PT_BASE_1, PT_LENGTH,
-                     PT_LENGTH_DEFAULT, REG_XLATE_INVALIDATE, STREAM_REGISTER_BASE, standard_setup)
+                     PT_LENGTH_DEFAULT, REG_XLATE_INVALIDATE, STREAM_REGISTER_BASE, standard_setup,
+                     virtual_address)
 
 # BENCH EXTENSIONS
 FLAG_TEST_MODE = 32            # test_mode is checked during the first power-on reset
 KNOB_WRITE_STALL = 10          # AW and W ready held low for this many clk_h cycles
+OP_CAPACITY = 10               # write stall that counts the ingress beats taken during it
+OP_EVENT_FENCE = 11            # events and a host page of the traffic before a PCIe reset expire
+
+# A 1,536-byte packet and 3,840-byte packets on 96-byte lines, see doc/interface.rst
+INGRESS_CAPACITY_BEATS = 182
 
 PT_BASE_SHORT = 0x0000_00C0_0000_0000
 
@@ -21,7 +27,7 @@ def empty_packet(stream, block, packet_id):
 def case_corners():
     case = CaseBuilder("corners", 71)
     case.flags = FLAG_TEST_MODE
-    case.watchdog_cycles = 120000
+    case.watchdog_cycles = 200000
 
     lanes = dict(width=256, height=16, bytes_per_pixel=4, stride=1024, payload_size=256,
                  packet_count=16, buffer_base=0x0010_0000, chunk_base=0x0020_0000)
@@ -176,7 +182,137 @@ def case_corners():
     case.emit_beats(beats[20:])
     frame_next = case.frame_packets(0, 0x6501, 4, 4096)
     case.send_all(frame_next[1:] + frame_next[:1])
+    case.quiet()
+
+    pcie_reset_sweep(case)
+    ingress_capacity(case)
     return case
+
+
+def event_fence(case, page_address=0):
+    case.emit(OP_EVENT_FENCE, 0, (page_address << 64) | len(case.events.entries))
+
+
+def pcie_reset_sweep(case):
+    # Every packet of the sweep has six one-word bursts, and each round uses
+    # packets 16 apart, so that the packet cut by the reset has a page that
+    # nothing writes later.
+    rounds = ([(False, "beat", j) for j in range(1, 13)] + [(False, "after", k) for k in range(81)]
+              + [(True, "beat", j) for j in range(1, 13)] + [(True, "after", k) for k in range(71)]
+              + [(False, "stalled", k) for k in (80, 120, 160)])
+
+    # The buffer starts at page 0x4000, clear of the two-page frames near page
+    # 0x1000 of the same table, because pt.hex keeps only the last mapping of
+    # an entry and the earlier frames would be placed through this one.
+    lines = dict(width=8, height=96 * len(rounds), bytes_per_pixel=4, stride=64, payload_size=192,
+                 packet_count=16 * len(rounds), buffer_base=0x0400_0000, chunk_base=0x0500_0000)
+    case.map_frame(0, PT_BASE_0, **lines)
+    case.write_registers(case.configure_stream(0, **lines))
+    geometry = case.registers.streams[0]
+
+    for number, (bad, phase, offset) in enumerate(rounds):
+        block = 0x7000 + number
+        case.send(case.payload_packet(0, block, 16 * number + 1, 192))
+        case.quiet(40)
+        settled = {address: list(expectation.writes) for address, expectation in case.image.bytes.items()}
+
+        packet = case.payload_packet(0, block, 16 * number + 2, 192, bad=bad)
+        first = virtual_address(192 * (16 * number + 1), geometry, lines["buffer_base"], lines["chunk_base"])
+        last = virtual_address(192 * (16 * number + 2) - 1, geometry, lines["buffer_base"], lines["chunk_base"])
+        assert first // PAGE_BYTES == last // PAGE_BYTES
+        page = case.page_tables.lookup(geometry, first // PAGE_BYTES)
+        beats = packet.beats()
+        raised = len(case.events.entries)
+
+        if phase == "stalled":
+            case.knob(KNOB_WRITE_STALL, 200)
+        if phase == "beat":
+            case.emit_beats(beats[:offset])
+        else:
+            case.emit_beats(beats)
+            if offset:
+                case.idle(offset)
+        case.receive(packet)
+        for entry in case.events.entries[raised:]:
+            entry.minimum = 0
+        case.reset("pcie", cycles=64, wait_for_miss=False)
+        if phase == "beat":
+            case.emit_beats(beats[offset:])
+        case.wait_reset(settle=0)
+        event_fence(case, page)
+        if phase == "stalled":
+            case.knob(KNOB_WRITE_STALL, 0)
+        case.idle(48)
+        for address, writes in settled.items():
+            case.image.bytes[address].writes = writes
+
+
+def capacity_probe(case, stall_cycles, beats):
+    case.emit(OP_CAPACITY, 0, (beats << 32) | stall_cycles)
+
+
+def ingress_capacity(case):
+    ladder = dict(width=16, height=2048, bytes_per_pixel=4, stride=128, payload_size=1024,
+                  packet_count=128, buffer_base=0x00C0_0000, chunk_base=0x00D0_0000)
+    case.map_frame(0, PT_BASE_0, **ladder)
+    case.write_registers(case.configure_stream(0, **ladder))
+    block = 0x6600
+
+    # SLOTS RETURNED BY LANE 1
+    # A packet with the bad flag in lane 1, whose page-table read the host
+    # holds back, gives every slot it took back to staging unused. Lane 0 and
+    # the write master hold the slots below it, so that lane 1 returns each
+    # slot number but 15 in one of the rounds. In the first round a write of
+    # lane 0 keeps slot 0 busy only until lane 0's next packet has taken slot 1.
+    def delayed(packet_id):
+        page = (ladder["buffer_base"] + 2048 * (packet_id - 1)) // PAGE_BYTES
+        address = PT_BASE_0 + 8 * page
+        case.preload_page_table(address, case.page_tables.words[address], delay=600)
+
+    def spare_round(index, stalled, held_lines, slot_zero=False):
+        first = 1 + 16 * index
+        case.send(case.payload_packet(0, block, first, 64))
+        case.quiet()
+        if slot_zero:
+            case.knob(KNOB_WRITE_STALL, 80)
+            case.send(case.payload_packet(0, block, first + 1, 64))
+            case.idle(100)
+            delayed(first + 8)
+            case.send(case.payload_packet(0, block, first + 8, 64 * held_lines))
+        elif stalled:
+            case.knob(KNOB_WRITE_STALL, 1500)
+            case.send(case.payload_packet(0, block, first + 1, 384))
+            case.idle(200)
+            case.send(case.payload_packet(0, block, first + 2, 64 * held_lines))
+        else:
+            delayed(first + 8)
+            case.send(case.payload_packet(0, block, first + 8, 64 * held_lines))
+        case.idle(200)
+        delayed(first + 12)
+        case.send(case.payload_packet(0, block, first + 12, 256, bad=True))
+        case.idle(400)
+        case.knob(KNOB_WRITE_STALL, 0)
+        case.quiet()
+
+    spare_round(0, False, 1, slot_zero=True)
+    spare_round(1, False, 1)
+    spare_round(2, False, 3)
+    spare_round(3, True, 0)
+    spare_round(4, True, 3)
+    spare_round(5, True, 8)
+
+    # CAPACITY
+    full = dict(width=24, height=2560, bytes_per_pixel=4, stride=128, payload_size=3840,
+                packet_count=64, buffer_base=0x00E0_0000, chunk_base=0x00F0_0000)
+    case.map_frame(0, PT_BASE_0, **full)
+    case.write_registers(case.configure_stream(0, **full))
+    frame = case.frame_packets(0, 0x6700, 64, 3840)
+    case.send(frame[1])
+    case.quiet()
+    capacity_probe(case, 1500, INGRESS_CAPACITY_BEATS)
+    case.send(case.payload_packet(0, 0x6700, 2, 1536))
+    case.send_all(frame[3:13])
+    case.quiet()
 
 
 def write(directory):
