@@ -48,56 +48,70 @@ report_worst_slack -min
 # either extraction has long neighbours within the spacing rule's reach on met3 or
 # met4, whose thick sides couple most. Such a net is routed again with a wider rule,
 # and with the widest if it is still over, which only these few nets can afford. This
-# comes ahead of the timing rounds, so that they see the new routes.
+# comes ahead of the timing rounds, so that they see the new routes. The share is
+# taken on sign-off's own extraction of the routes (flow/extract_rc.tcl): this
+# session's extraction read up to a third less coupling on the spaced nets, and
+# passed seven nets that sign-off's extraction put over the ceiling.
 set coupling_script [file join [file dirname [info script]] .. scripts coupling_report.py]
+set extract_script [file join [file dirname [info script]] extract_rc.tcl]
 create_ndr -name quiet_wide_spacing -spacing $quiet_wide_spacing -width *1
 create_ndr -name quiet_widest_spacing -spacing $quiet_widest_spacing -width *1
 set widened {}
-set parasitics 4_3_fill
-for {set round 0} {$round < $quiet_repair_rounds} {incr round} {
-  write_quiet_table $results/quiet_nets.tsv
-  set names {}
-  foreach end {max min} {
-    file delete $results/quiet_over.txt
-    catch {exec python3 $coupling_script --spef $results/${parasitics}_$end.spef --nets $results/quiet_nets.tsv \
-      --ceiling $quiet_repair_ceiling --report $reports/coupling_eco_${round}_$end.txt --over $results/quiet_over.txt}
-    if {![file exists $results/quiet_over.txt]} {
-      error "coupling report wrote no list of nets over the ceiling"
+proc repair_quiet_coupling {stage ceiling rounds} {
+  global results reports block coupling_script extract_script widened top_signal_layer antenna_eco_rounds \
+    antenna_margin
+  for {set round 0} {$round < $rounds} {incr round} {
+    write_quiet_table $results/quiet_nets.tsv
+    write_def $results/quiet_check.def
+    set ::env(RC_DEF) $results/quiet_check.def
+    set ::env(RC_SPEF_PREFIX) $results/quiet_check
+    if {[catch {exec $::env(OPENROAD_EXE) -threads $::env(THREADS) -no_init -exit $extract_script \
+      >& $reports/quiet_extract_${stage}_$round.log} message]} {
+      error "sign-off extraction of the quiet nets failed: $message"
     }
-    set listing [open $results/quiet_over.txt]
-    lappend names {*}[split [string trim [read $listing]] "\n"]
-    close $listing
-  }
-  set names [lsort -unique [lsearch -all -inline -not -exact $names {}]]
-  puts "eco: coupling round $round, [llength $names] quiet nets over $quiet_repair_ceiling"
-  if {![llength $names]} break
-  remove_fillers
-  global_route -start_incremental
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$name in $widened} {
-      assign_ndr -ndr quiet_widest_spacing -net $name
-    } else {
-      assign_ndr -ndr quiet_wide_spacing -net $name
-      lappend widened $name
+    set names {}
+    foreach end {max min} {
+      file delete $results/quiet_over.txt
+      catch {exec python3 $coupling_script --spef $results/quiet_check_$end.spef --nets $results/quiet_nets.tsv \
+        --ceiling $ceiling --report $reports/coupling_${stage}_${round}_$end.txt --over $results/quiet_over.txt}
+      if {![file exists $results/quiet_over.txt]} {
+        error "coupling report wrote no list of nets over the ceiling"
+      }
+      set listing [open $results/quiet_over.txt]
+      lappend names {*}[split [string trim [read $listing]] "\n"]
+      close $listing
     }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    set names [lsort -unique [lsearch -all -inline -not -exact $names {}]]
+    puts "eco: coupling $stage round $round, [llength $names] quiet nets over $ceiling"
+    if {![llength $names]} break
+    remove_fillers
+    global_route -start_incremental
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$name in $widened} {
+        assign_ndr -ndr quiet_widest_spacing -net $name
+      } else {
+        assign_ndr -ndr quiet_wide_spacing -net $name
+        lappend widened $name
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
-  }
-  global_route -end_incremental
-  detailed_route -bottom_routing_layer met1 -top_routing_layer $top_signal_layer \
-    -output_drc $reports/eco_drc.rpt -verbose 1
-  for {set antenna_round 0} {$antenna_round < $antenna_eco_rounds} {incr antenna_round} {
-    set faults [check_antennas -report_file $reports/antenna_eco.rpt]
-    if {![string is integer -strict $faults] || $faults == 0} break
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $antenna_margin
+    global_route -end_incremental
     detailed_route -bottom_routing_layer met1 -top_routing_layer $top_signal_layer \
       -output_drc $reports/eco_drc.rpt -verbose 1
+    for {set antenna_round 0} {$antenna_round < $antenna_eco_rounds} {incr antenna_round} {
+      set faults [check_antennas -report_file $reports/antenna_eco.rpt]
+      if {![string is integer -strict $faults] || $faults == 0} break
+      repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $antenna_margin
+      detailed_route -bottom_routing_layer met1 -top_routing_layer $top_signal_layer \
+        -output_drc $reports/eco_drc.rpt -verbose 1
+    }
+    read_corner_parasitics 5_eco_round
   }
-  read_corner_parasitics 5_eco_round
-  set parasitics 5_eco_round
 }
+repair_quiet_coupling before $quiet_repair_ceiling $quiet_repair_rounds
 
 # ROUNDS
 # A round repairs on the extracted routes, legalizes the new and resized cells with
@@ -207,6 +221,9 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
   if {$misses == 0 && $setup >= 0 && $hold >= 0} break
 }
 
+# The timing rounds route some quiet nets again, so their coupling is checked once more.
+repair_quiet_coupling after $quiet_final_ceiling $quiet_final_rounds
+
 # FILL
 # Fill cells may abut the padded cells, so the padding is taken off before the fill
 # and the final placement check.
@@ -220,8 +237,22 @@ check_placement
 save_stage 5_eco
 
 # REPORTS
-# The own timing checks read these SPEFs, one corner a session.
-read_corner_parasitics 5_eco
+# The final SPEFs come from sign-off's extraction, which the own timing checks read,
+# one corner a session. On full8's layout this session's extraction put clk's latest
+# arrival 0.13 ns before sign-off's.
+set ::env(RC_DEF) $results/5_eco.def
+set ::env(RC_SPEF_PREFIX) $results/5_eco
+if {[catch {exec $::env(OPENROAD_EXE) -threads $::env(THREADS) -no_init -exit $extract_script \
+  >& $reports/final_extract.log} message]} {
+  error "sign-off extraction of the final routes failed: $message"
+}
+foreach end {max min} {
+  write_spef_rules $results/5_eco_$end.spef \
+    $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$end.calibre
+}
+foreach {scene end} {func_slow max shift_slow max func_fast min shift_fast min} {
+  read_spef -corner $scene $results/5_eco_$end.spef
+}
 report_reset_trees
 report_tns
 report_wns

@@ -117,7 +117,10 @@ proc build_reset_node {domain points net {fanout {}}} {
     set loads {}
     lassign [points_mean $points] x y
     foreach part [cut_points $points $fanout] {
-      if {[llength $part] == 1} {
+      # A lone pin far from the branch gets a leaf buffer of its own: hung on the
+      # branch directly, one 1.2 mm away read 0.78 ns of slew at sign-off.
+      lassign [lindex $part 0] pin_x pin_y
+      if {[llength $part] == 1 && abs($pin_x - $x) + abs($pin_y - $y) <= $reset_branch_reach / 2.0} {
         lappend loads [lindex $part 0 2]
         continue
       }

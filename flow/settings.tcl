@@ -99,7 +99,7 @@ set cts_root_buffer sky130_fd_sc_hd__clkinv_16
 set cts_sink_cluster 40
 set pad_cells {{sky130_fd_sc_hd__clkdlybuf4s50_2 1.2} {sky130_fd_sc_hd__clkdlybuf4s25_2 0.8} {sky130_fd_sc_hd__clkdlybuf4s18_2 0.6} {sky130_fd_sc_hd__clkbuf_8 0.3}}
 set balance_tolerance 0.15
-set balance_target_clk 4.10        ;# ns, placement estimate, latest window centre of a clk tap
+set balance_target_clk 3.97        ;# ns, placement estimate, latest window centre of a clk tap
 set balance_target_divided 4.20    ;# ns, the same for the clk_h and clk_q taps
 set balance_rounds 12
 set forward_buffer sky130_fd_sc_hd__clkbuf_8
@@ -114,8 +114,10 @@ set quiet_layers met3-met4
 set quiet_span_min 25.0            ;# um, half perimeter above which a net leaves met1 and met2
 set quiet_wide_spacing {li1:met2 *3 met3:met5 *6}
 set quiet_widest_spacing {li1:met2 *4 met3:met5 *10}
-set quiet_repair_ceiling 0.30      ;# coupling share, below the 0.33 of the supply allowed
+set quiet_repair_ceiling 0.27      ;# coupling share; the 0.33 allowed less drift in the timing rounds
 set quiet_repair_rounds 4
+set quiet_final_ceiling 0.30       ;# after the timing rounds
+set quiet_final_rounds 2
 
 # REPAIR
 set hold_margin 0.1
@@ -138,7 +140,7 @@ set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd_
 set decap_cells {sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12}
 
 # ECO
-set eco_hold_margin 0.05           ;# on extracted routes
+set eco_hold_margin 0.08           ;# on extracted routes
 set eco_setup_margin 0.02          ;# sign-off's own extraction reads a few ps apart
 set eco_delay_cell sky130_fd_sc_hd__dlygate4sd1_1
 set antenna_eco_rounds 3
