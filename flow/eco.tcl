@@ -221,9 +221,6 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
   if {$misses == 0 && $setup >= 0 && $hold >= 0} break
 }
 
-# The timing rounds route some quiet nets again, so their coupling is checked once more.
-repair_quiet_coupling after $quiet_final_ceiling $quiet_final_rounds
-
 # FILL
 # Fill cells may abut the padded cells, so the padding is taken off before the fill
 # and the final placement check.

@@ -116,8 +116,6 @@ set quiet_wide_spacing {li1:met2 *3 met3:met5 *6}
 set quiet_widest_spacing {li1:met2 *4 met3:met5 *10}
 set quiet_repair_ceiling 0.27      ;# coupling share; the 0.33 allowed less drift in the timing rounds
 set quiet_repair_rounds 4
-set quiet_final_ceiling 0.30       ;# after the timing rounds
-set quiet_final_rounds 2
 
 # REPAIR
 set hold_margin 0.1
