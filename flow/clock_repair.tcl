@@ -7,8 +7,8 @@ load_stage 3_1_clock_tree all
 # REPAIR
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing_holding_test_trees -setup -setup_margin $setup_margin
+repair_timing_holding_test_trees -hold -hold_margin $hold_margin
 
 # LEGALIZE
 set_placement_padding -masters $padded_cells -left $place_padding -right $place_padding

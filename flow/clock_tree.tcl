@@ -172,11 +172,12 @@ clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -apply_ndr n
 # Crossing pairs launch on one tree and capture on another, so every tap's leaf window
 # is centred on the latest one at the slow corner, with delay cells behind the taps,
 # up to a target. Routed and extracted as sign-off does, with the kit's max RC, a tree
-# arrives about 0.43 ns later than this placement estimate, and centred on the latest
+# arrives 0.43 to 0.55 ns later than this placement estimate, and centred on the latest
 # divided tap (4.27 ns here) clk reached 4.634 ns against its 4.5 ns limit. The clk
-# target leaves that growth below the limit. The far clk_h taps are later than the
-# divided target and stay as built; that target sits where the near ones keep the
-# skew of clk_h and the crossing pairs below 0.6 ns.
+# target leaves that growth below the limit, and at 3.85 ns lanes' paths into clk
+# registers ended 0.07 ns short of setup after the ECO. The far clk_h taps are later
+# than the divided target and stay as built; that target sits where the near ones
+# keep the skew of clk_h and the crossing pairs below 0.6 ns.
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]

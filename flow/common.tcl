@@ -614,6 +614,15 @@ proc quiet_nets {} {
       }
     }
   }
+  foreach net [test_tree_nets] {
+    dict set nets [$net getName] $net
+  }
+  return [dict values $nets]
+}
+
+proc test_tree_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
   foreach port {scan_en test_mode} {
     set front [list [[$block findBTerm $port] getNet]]
     while {[llength $front]} {
@@ -634,6 +643,35 @@ proc quiet_nets {} {
     }
   }
   return [dict values $nets]
+}
+
+# TEST TREES IN TIMING REPAIR
+# The scan_en and test_mode trees carry no timed path in either mode, so timing
+# repair has no reason to change them. Left free, setup repair took apart the buffer
+# tree that repair_design had built for scan_en and strung inverter pairs along the
+# SRAMs' channels instead, where no spacing rule could bound their coupling. Their
+# nets and repeaters are held for each call, and released after it, so that later
+# slew repair can still buffer them.
+proc repair_timing_holding_test_trees {args} {
+  set held {}
+  foreach net [test_tree_nets] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && ![[$iterm getInst] isDoNotTouch]} {
+        lappend held [$iterm getInst]
+      }
+    }
+    if {![$net isDoNotTouch]} {
+      lappend held $net
+    }
+  }
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
+  catch {repair_timing {*}$args} message options
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+  return -options $options $message
 }
 
 # Double spacing left the worst of these nets with coupling at up to 0.56 of their

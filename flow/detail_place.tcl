@@ -35,7 +35,7 @@ remove_buffers {*}$clock_port_buffers
 estimate_parasitics -placement
 set_max_fanout $scan_enable_fanout [current_design]
 repair_design -case_ports
-repair_timing -setup -setup_margin $setup_margin
+repair_timing_holding_test_trees -setup -setup_margin $setup_margin
 
 # DETAILED PLACEMENT
 set_placement_padding -masters $padded_cells -left $place_padding -right $place_padding

@@ -57,47 +57,58 @@ set extract_script [file join [file dirname [info script]] extract_rc.tcl]
 create_ndr -name quiet_wide_spacing -spacing $quiet_wide_spacing -width *1
 create_ndr -name quiet_widest_spacing -spacing $quiet_widest_spacing -width *1
 set widened {}
+proc quiet_nets_over {stage round ceiling} {
+  global results reports coupling_script extract_script
+  write_quiet_table $results/quiet_nets.tsv
+  write_def $results/quiet_check.def
+  set ::env(RC_DEF) $results/quiet_check.def
+  set ::env(RC_SPEF_PREFIX) $results/quiet_check
+  if {[catch {exec $::env(OPENROAD_EXE) -threads $::env(THREADS) -no_init -exit $extract_script \
+    >& $reports/quiet_extract_${stage}_$round.log} message]} {
+    error "sign-off extraction of the quiet nets failed: $message"
+  }
+  set names {}
+  foreach end {max min} {
+    file delete $results/quiet_over.txt
+    catch {exec python3 $coupling_script --spef $results/quiet_check_$end.spef --nets $results/quiet_nets.tsv \
+      --ceiling $ceiling --report $reports/coupling_${stage}_${round}_$end.txt --over $results/quiet_over.txt}
+    if {![file exists $results/quiet_over.txt]} {
+      error "coupling report wrote no list of nets over the ceiling"
+    }
+    set listing [open $results/quiet_over.txt]
+    lappend names {*}[split [string trim [read $listing]] "\n"]
+    close $listing
+  }
+  set names [lsort -unique [lsearch -all -inline -not -exact $names {}]]
+  puts "eco: coupling $stage round $round, [llength $names] quiet nets over $ceiling"
+  return $names
+}
+
+# Called between global_route -start_incremental and -end_incremental.
+proc widen_quiet_nets {names} {
+  global block widened
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$name in $widened} {
+      assign_ndr -ndr quiet_widest_spacing -net $name
+    } else {
+      assign_ndr -ndr quiet_wide_spacing -net $name
+      lappend widened $name
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
 proc repair_quiet_coupling {stage ceiling rounds} {
-  global results reports block coupling_script extract_script widened top_signal_layer antenna_eco_rounds \
-    antenna_margin
+  global reports top_signal_layer antenna_eco_rounds antenna_margin
   for {set round 0} {$round < $rounds} {incr round} {
-    write_quiet_table $results/quiet_nets.tsv
-    write_def $results/quiet_check.def
-    set ::env(RC_DEF) $results/quiet_check.def
-    set ::env(RC_SPEF_PREFIX) $results/quiet_check
-    if {[catch {exec $::env(OPENROAD_EXE) -threads $::env(THREADS) -no_init -exit $extract_script \
-      >& $reports/quiet_extract_${stage}_$round.log} message]} {
-      error "sign-off extraction of the quiet nets failed: $message"
-    }
-    set names {}
-    foreach end {max min} {
-      file delete $results/quiet_over.txt
-      catch {exec python3 $coupling_script --spef $results/quiet_check_$end.spef --nets $results/quiet_nets.tsv \
-        --ceiling $ceiling --report $reports/coupling_${stage}_${round}_$end.txt --over $results/quiet_over.txt}
-      if {![file exists $results/quiet_over.txt]} {
-        error "coupling report wrote no list of nets over the ceiling"
-      }
-      set listing [open $results/quiet_over.txt]
-      lappend names {*}[split [string trim [read $listing]] "\n"]
-      close $listing
-    }
-    set names [lsort -unique [lsearch -all -inline -not -exact $names {}]]
-    puts "eco: coupling $stage round $round, [llength $names] quiet nets over $ceiling"
+    set names [quiet_nets_over $stage $round $ceiling]
     if {![llength $names]} break
     remove_fillers
     global_route -start_incremental
-    foreach name $names {
-      set net [$block findNet $name]
-      if {$name in $widened} {
-        assign_ndr -ndr quiet_widest_spacing -net $name
-      } else {
-        assign_ndr -ndr quiet_wide_spacing -net $name
-        lappend widened $name
-      }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
+    widen_quiet_nets $names
     global_route -end_incremental
     detailed_route -bottom_routing_layer met1 -top_routing_layer $top_signal_layer \
       -output_drc $reports/eco_drc.rpt -verbose 1
@@ -118,6 +129,12 @@ repair_quiet_coupling before $quiet_repair_ceiling $quiet_repair_rounds
 # the rest locked, routes their nets again and repairs antennas. The first round also
 # takes hand edits (flow/eco_edits.tcl, if any). Another round follows while the new
 # routes leave slew or capacitance misses or negative slack.
+# Once a round leaves none, its quiet nets are measured again on sign-off's
+# extraction, since the rounds' buffers bring new scan_en nets and reroute others. A
+# net over quiet_round_ceiling is widened in the next round, whose repairs then see
+# its new route. Widened in a pass of its own after the rounds, eight such nets broke
+# the slew limit in sign-off (full9).
+set over {}
 for {set round 0} {$round < $eco_rounds} {incr round} {
   set masters {}
   foreach inst [$block getInsts] {
@@ -125,6 +142,7 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
   }
   remove_fillers
   global_route -start_incremental
+  widen_quiet_nets $over
 
   # The antenna repair below adds diode load after this repair, which the margin covers.
   if {$round == 0} {
@@ -133,8 +151,8 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
       source $edits
     }
     repair_design -slew_margin $slew_margin
-    repair_timing -setup -setup_margin $eco_setup_margin
-    repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
+    repair_timing_holding_test_trees -setup -setup_margin $eco_setup_margin
+    repair_timing_holding_test_trees -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
 
     # Hold repair can leave a few ends short. Each gets a delay cell of its own.
     set left 0
@@ -150,8 +168,8 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     # A later round's buffers and routes can move a path that met, so setup and hold
     # are repaired again after them.
     repair_design -slew_margin $slew_margin
-    repair_timing -setup -setup_margin $eco_setup_margin
-    repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
+    repair_timing_holding_test_trees -setup -setup_margin $eco_setup_margin
+    repair_timing_holding_test_trees -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
   }
 
   # PLACEMENT
@@ -218,7 +236,11 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
   set hold [sta::worst_slack -min]
   puts [format "eco: round %d leaves %d slew and capacitance misses over both modes, setup %.3f, hold %.3f ns" \
     $round $misses $setup $hold]
-  if {$misses == 0 && $setup >= 0 && $hold >= 0} break
+  set over {}
+  if {$misses == 0 && $setup >= 0 && $hold >= 0} {
+    set over [quiet_nets_over after $round $quiet_round_ceiling]
+    if {![llength $over]} break
+  }
 }
 
 # FILL

@@ -20,12 +20,12 @@ global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -
 # REPAIR
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+repair_timing_holding_test_trees -setup -setup_margin $setup_margin
+repair_timing_holding_test_trees -hold -hold_margin $hold_margin {*}$hold_repair_options
 
 # TEST NETS
-# Setup repair leaves inv_1 cells on up to 130 fF in the constant scan_en tree, which
-# sign-off still judges for slew.
+# The constant scan_en and test_mode trees are left out of the repairs above, and
+# sign-off still judges them for slew.
 repair_test_nets $test_slew_margin
 
 set_placement_padding -masters $padded_cells -left $place_padding -right $place_padding

@@ -76,9 +76,14 @@ proc points_mean {points} {
   return [free_spot $x $y]
 }
 
-# Parts of a set of points: the largest part is halved across its longer side until
-# there are count parts.
+# Parts of a set of points: the largest part is cut across its longer side until
+# there are count parts. The cut falls in the widest gap between the middle half of
+# the points, where that gap reaches reset_split_gap, and at the median otherwise.
+# Cut at the median, a part could hold two clusters on either side of the SRAMs, and
+# its buffer then sat between them: clk's worst reset pin, 2.0 mm from the root, was
+# reached over 3.5 mm of wire and ten buffers.
 proc cut_points {points count} {
+  global reset_split_gap
   set parts [list $points]
   while {[llength $parts] < $count} {
     set parts [lsort -decreasing -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} $parts]
@@ -89,7 +94,19 @@ proc cut_points {points count} {
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
       [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
     set sorted [lsort -real -index $axis $largest]
-    set half [expr {[llength $sorted] / 2}]
+    set size [llength $sorted]
+    set half [expr {$size / 2}]
+    set widest 0.0
+    for {set index [expr {max(1, $size / 4)}]} {$index <= 3 * $size / 4 && $index < $size} {incr index} {
+      set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $index
+      }
+    }
+    if {$widest >= $reset_split_gap} {
+      set half $cut
+    }
     set parts [concat [lrange $parts 1 end] [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]]
   }
   return $parts

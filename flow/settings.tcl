@@ -77,6 +77,7 @@ set reset_leaf_fanout 12
 set reset_leaf_span 300.0          ;# um, half perimeter of a leaf group at most
 set reset_branch_fanout 4
 set reset_top_fanout 6            ;# parts below the root buffer
+set reset_split_gap 50.0          ;# um, a gap this wide between pins takes the cut
 set reset_branch_reach 500.0       ;# um from a buffer to the next before a repeater
 set reset_insertion_max 5.0        ;# ns from the top buffer to every reset pin, slow corner
 
@@ -116,6 +117,7 @@ set quiet_wide_spacing {li1:met2 *3 met3:met5 *6}
 set quiet_widest_spacing {li1:met2 *4 met3:met5 *10}
 set quiet_repair_ceiling 0.27      ;# coupling share; the 0.33 allowed less drift in the timing rounds
 set quiet_repair_rounds 4
+set quiet_round_ceiling 0.30       ;# after the timing rounds, for the fill and the last reroutes
 
 # REPAIR
 set hold_margin 0.1
@@ -142,4 +144,4 @@ set eco_hold_margin 0.08           ;# on extracted routes
 set eco_setup_margin 0.02          ;# sign-off's own extraction reads a few ps apart
 set eco_delay_cell sky130_fd_sc_hd__dlygate4sd1_1
 set antenna_eco_rounds 3
-set eco_rounds 4
+set eco_rounds 6
