@@ -7,7 +7,10 @@ KLAYOUT ?= klayout
 
 # laypnr's tree builder spends skew on data paths unless -max_skew bounds it. At 0 it
 # builds none on purpose, and later timing repair leaves the trees alone.
-CTS_TOOL_OPTIONS ?= -max_skew 0
+# Its leaves aim at the libraries' pace, 0.163 ns of slew at the registers, so a leaf
+# of the lanes' sparse registers drove about 20 pins, and a lane's tree took 10 to 14
+# inverters and 2.37 ns. With -max_slew 0.25 it took six and 1.83 ns.
+CTS_TOOL_OPTIONS ?= -max_skew 0 -max_slew 0.25
 
 # Hold repair after global routing and in the ECO pads only the ends that miss the
 # flow's margin. By default laypnr also pads ends that meet it narrowly, which put
