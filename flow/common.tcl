@@ -690,7 +690,8 @@ proc protect_quiet_nets {} {
   foreach net [quiet_nets] {
     if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
     set rule [$net getNonDefaultRule]
-    if {$rule eq "NULL" || [$rule getName] ni {quiet_wide_spacing quiet_widest_spacing}} {
+    set rule_name [expr {$rule eq "NULL" ? "" : [$rule getName]}]
+    if {$rule_name ni {quiet_wide_spacing quiet_widest_spacing quiet_low_spacing}} {
       assign_ndr -ndr quiet_spacing -net [$net getName]
     }
     incr spaced
@@ -710,7 +711,7 @@ proc protect_quiet_nets {} {
     }
     set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
       [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
-    if {$span > $quiet_span_min} {
+    if {$span > $quiet_span_min && $rule_name ne "quiet_low_spacing"} {
       lappend lifted [get_nets [$net getName]]
     }
   }

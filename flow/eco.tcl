@@ -56,6 +56,7 @@ set coupling_script [file join [file dirname [info script]] .. scripts coupling_
 set extract_script [file join [file dirname [info script]] extract_rc.tcl]
 create_ndr -name quiet_wide_spacing -spacing $quiet_wide_spacing -width *1
 create_ndr -name quiet_widest_spacing -spacing $quiet_widest_spacing -width *1
+create_ndr -name quiet_low_spacing -spacing $quiet_wide_spacing -width *1
 set widened {}
 proc quiet_nets_over {stage round ceiling} {
   global results reports coupling_script extract_script
@@ -84,12 +85,26 @@ proc quiet_nets_over {stage round ceiling} {
   return $names
 }
 
-# Called between global_route -start_incremental and -end_incremental.
-proc widen_quiet_nets {names} {
-  global block widened
+# Called between global_route -start_incremental and -end_incremental. Between the
+# timing rounds (lower 1), a net that is still over with a wider rule moves to met1 and
+# met2 with the wider spacing (rule quiet_low_spacing), and back to met3 and met4 if it
+# is over there too. These nets run along the channels between the SRAMs, where the
+# router writes a wire whose spacing it cannot keep as TAPER, at the default spacing.
+# There ten times the spacing raised a net from 0.34 to 0.41 (full11), where met1 and
+# met2 took two of three such nets below 0.30 (closure_07).
+proc widen_quiet_nets {names {lower 0}} {
+  global block widened quiet_layers quiet_low_layers
   foreach name $names {
     set net [$block findNet $name]
-    if {$name in $widened} {
+    set rule [$net getNonDefaultRule]
+    set rule_name [expr {$rule eq "NULL" ? "" : [$rule getName]}]
+    if {$lower && $rule_name in {quiet_wide_spacing quiet_widest_spacing}} {
+      assign_ndr -ndr quiet_low_spacing -net $name
+      set_net_routing -layers $quiet_low_layers [get_nets $name]
+    } elseif {$lower && $rule_name eq "quiet_low_spacing"} {
+      assign_ndr -ndr quiet_wide_spacing -net $name
+      set_net_routing -layers $quiet_layers [get_nets $name]
+    } elseif {$name in $widened} {
       assign_ndr -ndr quiet_widest_spacing -net $name
     } else {
       assign_ndr -ndr quiet_wide_spacing -net $name
@@ -142,7 +157,7 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
   }
   remove_fillers
   global_route -start_incremental
-  widen_quiet_nets $over
+  widen_quiet_nets $over 1
 
   # The antenna repair below adds diode load after this repair, which the margin covers.
   if {$round == 0} {
