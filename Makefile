@@ -111,7 +111,9 @@ clean:
 
 SIGNOFF_CONFIG := signoff/oswego_zcp.toml
 SIGNOFF_DIR := $(BUILD)/signoff
-SIGNOFF_JOBS ?= 8
+# The routing check's tool holds the whole layout, 25 GB for each of its two strips,
+# and was killed for memory beside the other checks at 8 jobs on a 47 GB machine.
+SIGNOFF_JOBS ?= 3
 ROUTE_LOG := $(PNR_LOGS)/eco.log
 
 .PHONY: function-check early-check route-check route-check-fails ci ci-steps signoff model
