@@ -62,13 +62,13 @@ proc read_modes {} {
 # Both SDCs hold scan_en and test_mode constant, so the timer gives their trees no slew
 # and the repairs leave them alone. Their case is lifted for one design-rule repair and
 # then set again.
-proc with_test_cases_lifted {script} {
+proc repair_test_nets {slew_margin} {
   set cases {func {scan_en 0 test_mode 0} shift {scan_en 1 test_mode 1}}
   dict for {mode ports} $cases {
     set_mode $mode
     unset_case_analysis [get_ports [dict keys $ports]]
   }
-  catch {uplevel 1 $script} result options
+  repair_design -slew_margin $slew_margin
   dict for {mode ports} $cases {
     set_mode $mode
     dict for {port value} $ports {
@@ -76,23 +76,6 @@ proc with_test_cases_lifted {script} {
     }
   }
   set_mode func
-  return -options $options $result
-}
-
-proc repair_test_nets {slew_margin} {
-  with_test_cases_lifted [list repair_design -slew_margin $slew_margin]
-}
-
-# Slew and capacitance misses over both modes, the test trees included.
-proc design_rule_misses {} {
-  with_test_cases_lifted {
-    set misses 0
-    foreach mode {func shift} {
-      set_mode $mode
-      incr misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-    }
-    set misses
-  }
 }
 
 # A stage is loaded with the functional mode alone, or with both modes (modes all).

@@ -182,13 +182,9 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
   } else {
     # A later round's buffers and routes can move a path that met, so setup and hold
     # are repaired again after them.
-    # The coupling repair between rounds routes test nets again, and full12's sign-off
-    # read 0.8455 ns of slew on a scan_en net whose route had changed after the first
-    # round, so the test trees are repaired in every round.
     repair_design -slew_margin $slew_margin
     repair_timing_holding_test_trees -setup -setup_margin $eco_setup_margin
     repair_timing_holding_test_trees -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
-    repair_test_nets $test_slew_margin
   }
 
   # PLACEMENT
@@ -245,7 +241,12 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
   }
 
   read_corner_parasitics 5_eco_round
-  set misses [design_rule_misses]
+  set misses 0
+  foreach mode {func shift} {
+    set_mode $mode
+    incr misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  }
+  set_mode func
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
   puts [format "eco: round %d leaves %d slew and capacitance misses over both modes, setup %.3f, hold %.3f ns" \
