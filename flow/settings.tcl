@@ -124,7 +124,7 @@ set quiet_round_ceiling 0.30       ;# after the timing rounds, for the fill and 
 set hold_margin 0.1
 set setup_margin 0.0
 set slew_margin 10                 ;# percent, for extraction and diodes after the repair
-set test_slew_margin 20            ;# percent, sign-off reads up to 7% more slew on the test nets
+set test_slew_margin 40            ;# percent; sign-off read 0.8455 ns on a widened scan_en net (full12)
 
 # ROUTING
 set signal_layers met1-met4
