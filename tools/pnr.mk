@@ -9,8 +9,10 @@ KLAYOUT ?= klayout
 # builds none on purpose, and later timing repair leaves the trees alone.
 # Its leaves aim at the libraries' pace, 0.163 ns of slew at the registers, so a leaf
 # of the lanes' sparse registers drove about 20 pins, and a lane's tree took 10 to 14
-# inverters and 2.37 ns. With -max_slew 0.25 it took six and 1.83 ns.
-CTS_TOOL_OPTIONS ?= -max_skew 0 -max_slew 0.25
+# inverters and 2.37 ns. With -max_slew 0.25 it took six and 1.83 ns, but 44 clock
+# pins then read 151 ps at tt, where sign-off allows 150, and one slow leaf made clk
+# 4.666 ns late at ss (full12).
+CTS_TOOL_OPTIONS ?= -max_skew 0 -max_slew 0.21
 
 # Hold repair after global routing and in the ECO pads only the ends that miss the
 # flow's margin. By default laypnr also pads ends that meet it narrowly, which put
