@@ -41,6 +41,17 @@ Records
 * ``signoff_04_release.rst``: port buffers, the ECO on the kit's RC rules, the
   mutant draw and the bench runs that answer it, a lane fault after a clk_h
   reset, and the sign-off and release runs.
+* ``closure_06_corners.rst``: the clock, crossing and reset-assertion reports
+  at both signed-off corners, sign-off's extraction in the ECO, and clk's
+  insertion at ss.
+* ``closure_07_coupling.rst``: coupling on the reset, ``scan_en`` and
+  ``test_mode`` nets, its bound, the spacing rules and the ECO's repair.
+* ``closure_08_reset_split.rst``: the clk reset tree's path across the SRAM
+  column, and the cut at the widest gap.
+* ``closure_09_lane_trees.rst``: the depth of the lanes' gated clock trees and
+  the tree builder's slew aim.
+* ``signoff_05_release11.rst``: the mutant draw of release 1.1 and its
+  survivors, and the whole sign-off and release runs of 1.1.
 
 Summary
 -------
@@ -188,6 +199,69 @@ tracks. DRC counts the router's violations. Area is the design area that the flo
      - 249
      - 0
      - 4,619,835
+   * - ECO measuring the quiet nets between rounds, median reset cuts (``closure_07``, run12)
+     - synthesized, 78,091 cells, two lanes
+     - ECO
+     - 0.00
+     - 0.00
+     - +0.06
+     - 6,096
+     - 0
+     - 4,601,046
+   * - reset trees cut at the widest gap (``closure_08``, run13)
+     - synthesized, 78,091 cells, two lanes
+     - ECO
+     - 0.00
+     - 0.00
+     - +0.06
+     - 808
+     - 0
+     - 4,603,995
+   * - tree builder's slew aim 0.25 ns (``closure_09``, run15)
+     - synthesized, 78,091 cells, two lanes
+     - ECO
+     - 0.00
+     - 0.00
+     - +0.06
+     - 722
+     - 0
+     - 4,593,176
+   * - test trees held in timing repair, clk target 3.85 ns (``closure_07``, run16)
+     - synthesized, 78,091 cells, two lanes
+     - ECO
+     - 0.00
+     - 0.00
+     - +0.05
+     - 930
+     - 0
+     - 4,587,661
+   * - full11, ``make signoff`` of ab6b929, stopped as sign-off began (``signoff_05``)
+     - synthesized, 78,091 cells, two lanes
+     - ECO
+     - +0.021 (ECO's last round)
+     - 0.00
+     - +0.080
+     - 1,139
+     - 0
+     - not kept
+   * - full12, ``make signoff`` of ebd46ae, release 1.1 (``signoff_05``)
+     - synthesized, 78,091 cells, two lanes
+     - sign-off
+     - +0.157 (sign-off)
+     - 0.00
+     - +0.065 (sign-off)
+     - 1,139
+     - 0 (router); sign-off's routing check at least 456 markers
+     - 4,577,528
+   * - full13, test trees repaired in every ECO round, 0.21 ns leaf slew (``signoff_05``)
+     - synthesized, 78,091 cells, two lanes
+     - ECO, stopped
+     - -1.10
+     - -3.86
+     - +0.07
+     - 755
+     - 0
+     - 4,598,883
 
 The hold figure of the first two rows is the estimate after detailed routing, before
 the ECO stage existed in its present form. The throw-away netlist had four lanes and
@@ -195,6 +269,9 @@ the ECO stage existed in its present form. The throw-away netlist had four lanes
 in all. The two synthesized rows are of two versions of the netlist, made ten
 minutes apart. The hold miss of the first ``layout_08`` row lies at ``clk_h_out`` in
 shift mode, under the shift SDC that timed the forwarded ports as data outputs.
+From run12 on, WNS, TNS and hold are the ECO's final report on sign-off's
+extraction. run16's last ECO round read -0.069 ns of setup on the layout tool's
+own extraction, where that report read none, and run16 was not signed off.
 
 Outline
 -------
