@@ -11,7 +11,12 @@ its west and east edges.
 Unless a section says otherwise, the figures below come from the sign-off run
 full7 (``make signoff`` of commit e5bf9c0), from the own checks and
 ``make handoff`` on the same layout, and from ``make forwarded-clocks`` on the
-hand-off views. This is the layout of release 1.0 (``doc/release.rst``).
+hand-off views. This is the layout of release 1.0, the last signed-off one
+(``doc/release.rst``). Release 1.1 (run full12) is not signed off; where its
+figures moved, they are given beside those of full7 and marked full12.
+Its layout has no hand-off views, since ``make handoff`` refuses a layout
+whose clock report fails, so the views and forwarded-clock latencies below
+are those of full7.
 
 Hand-off views
 --------------
@@ -40,8 +45,10 @@ is written.
      - parasitics with the kit's max RC rules and min RC rules
    * - ``oswego_zcp_func.sdc``, ``oswego_zcp_shift.sdc``
      - constraints of each mode as the timer read them
-   * - ``clock_report.txt``, ``crossing_report.txt``, ``crossings.tsv``
-     - clock insertion and skew, and the arrival difference of every crossing register pair
+   * - ``clock_report_ss_100C_1v60.txt``, ``clock_report_ff_n40C_1v95.txt``
+     - clock insertion and skew at each corner, on sign-off's extraction
+   * - ``crossing_report_*.txt``, ``crossings_*.tsv``
+     - the arrival difference of every crossing register pair at each corner, marked functional or scan
    * - ``MANIFEST``
      - size and SHA-256 of each file, the commit, and the database with its stage and date
 
@@ -348,7 +355,8 @@ south edge.
 Sign-off judges static drop with an ideal supply at every one of these pins.
 Full7 measured 1.20% (21.6 mV) on VDD and 1.16% (20.8 mV) on VSS at the
 workload, with the worst point at (1764.56, 2521.44) in the upper leg, which
-is fed from the west edge alone. The drops of the block and the chip grid add,
+is fed from the west edge alone. full12 measured 1.15% (20.7 mV) on VDD and
+1.11% (20.0 mV) on VSS, with the worst point at (1787.33, 2483.36). The drops of the block and the chip grid add,
 so we split the limit of 3% per rail as follows:
 
 .. list-table::
@@ -368,7 +376,9 @@ The block keeps 0.3% of its share in hand, because its SRAM power is an
 estimate.
 
 At the workload the block draws 353.1 mW at tt_025C_1v80 (full7), about
-0.20 A per rail, and two copies draw 706 mW.
+0.20 A per rail, and two copies draw 706 mW. full12 draws 342.9 mW (sequential
+cells 145.9, combinational 36.0, clock network 58.9 and SRAMs 102.2 mW), 9.5 mW
+less than full7 in the clock network.
 
 .. list-table::
    :header-rows: 1
@@ -502,15 +512,11 @@ Not run or not checked
 - Nothing is pending at sign-off. The clear-to-output timing of the local
   resets into other domains is checked by the project's own reset-assertion
   report (``make reset-report``) in func at ss and ff, and not by sign-off.
-- The clk reset tree reads 4.46 ns from its top buffer to the farthest reset
-  pin with the kit's max RC, over the 4.0 ns that the tree aims at. Recovery
-  passes with +1.784 ns at worst (func, ss).
-- The router's crosstalk estimate on up to ten reset-tree nets (up to 0.71
-  of the supply) was not checked further, since no limit asks for crosstalk.
-  The double-spacing rule of the tree nets was not verified by sign-off.
-- The clock report's insertion and skew, the crossing report and the
-  reset-assertion report read the platform's nominal RC, not the kit's max
-  and min rules. Sign-off's clock checks (port skew, clock slew) used the
-  kit's rules.
+- The coupling report bounds the glitch on the reset, ``scan_en`` and
+  ``test_mode`` nets by their coupling share, with every neighbour switching
+  at once and the driver's hold ignored. No noise analysis was run, and
+  sign-off times no crosstalk. The router's own estimate still warns on some
+  reset nets; its figures do not follow the routes
+  (``runs/closure_07_coupling.rst``).
 - DRC and LVS take the SRAMs as the kit's black boxes. The rtl and
   equivalence checks compare with ``scan_en`` = 0.

@@ -1,18 +1,95 @@
+Releases
+========
+
+Oswego-ZCP is released as one flat hard block in sky130hd, 3004.26 by
+3005.60 um with an L outline, at 112 MHz with divided clocks of 56 and 28 MHz,
+two placement lanes and 14 SRAM macros. Chip integration places it twice, once
+per camera port (``doc/integration.rst``).
+
+Release 1.1
+-----------
+
+Release 1.1 is the layout of commit ebd46ae, made by run full12, and it is
+rebuilt from a checkout of that commit. It is not signed off: the sign-off
+runs of its layout failed the clocks and electrical checks, and the own clock
+report failed at ss (below). Release 1.0 remains the last signed-off release.
+The RTL of 1.1 is that of the freeze commit 04cce41, unchanged since 1.0.
+Commits after ebd46ae change documents, records, pictures, the CI script and
+the number of sign-off jobs. The flow changes made after it (a 0.21 ns leaf
+slew aim for the tree builder and 40% of slew margin on the test trees) are
+not part of 1.1, and the README gives what their run showed.
+
+What changed, and why:
+
+- The own clock, crossing and reset-assertion reports run at both signed-off
+  corners, ss_100C_1v60 with the kit's max RC rules and ff_n40C_1v95 with the
+  min rules, on sign-off's extraction, and refuse a SPEF of the wrong corner.
+  On 1.0's layout they showed clk at 4.634 ns at ss, over its 4.5 ns limit.
+  The clock tree now centres the clk taps on a target of their own, the
+  lanes' clock gates hang on two inverters in place of two buffers, and the
+  tree builder aims its leaves at 0.25 ns of slew, which takes the lanes'
+  gated trees from 10 to 14 inverters down to six.
+- The reset, ``scan_en`` and ``test_mode`` nets are held below a coupling
+  share of one third of the supply. They get wider spacing, keep to met3 and
+  met4 where they span more than 25 um, and the ECO routes the worst again
+  with wider rules, before its timing rounds and between them. Timing repair
+  no longer rebuilds the ``scan_en`` tree, which it had strung along the
+  SRAM channels. The router's warning on these nets remains, since its
+  estimate does not follow the routes.
+- The extraction of the flow takes the kit's via resistance, and the ECO's
+  final SPEFs come from sign-off's extractor.
+- The read-ahead and the ingress capacity with the write master stalled are
+  specified exactly, and the bench checks every page-table read, the capacity
+  and a ``pcie_rst_n`` sweep over every phase of a lane's packet.
+- The reset trees are cut at the widest gap between their pins, so that no
+  branch crosses the SRAM column and back, and a lone reset pin far from its
+  branch gets a leaf buffer of its own. The reset-tree target is derived from
+  clk's recovery budget (5.0 ns), and the clk tree, which read 5.61 ns, now
+  meets it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What was run
+     - Verdict
+   * - full12
+     - ``make signoff THREADS=8`` from a clean checkout of ebd46ae (build folder empty), eight sign-off jobs
+     - SIGNOFF FAIL, 26 checks passed; failed: clocks (151.06 ps of clock-pin slew at tt on 44 pins, limit 150), electrical (0.8455 ns of slew at 12 pins, limit 0.75), routing (its tool killed for memory)
+   * - own checks
+     - clock, crossing, reset-assertion and coupling reports at ss (max RC) and ff (min RC), scan shift and four-state simulations, each also on its bad input, on the layout of full12
+     - clock report FAIL at ss (clk 4.666 ns, skew 0.654 ns), PASS at ff; crossing, reset-assertion, coupling, scan-shift and four-state checks PASS; every bad input refused
+   * - hand-off
+     - ``make handoff`` on the layout of full12
+     - refused: the hand-off takes the clock report only where it passed, and it fails at ss, so no hand-off views of 1.1 were written and ``make forwarded-clocks`` was not run
+   * - release run
+     - ``signoff run signoff/oswego_zcp.toml --release -j 3`` on the layout of full12
+     - SIGNOFF FAIL, 28 checks passed; failed: clocks and electrical, as in full12; routing passed, and the record check matched full12's 20 figures
+
+Figures are in ``runs/signoff.csv``, which full12's ``--record`` wrote, and
+``runs/signoff_05_release11.rst``. It is rebuilt as the notes of 1.0 below
+say, from a checkout of ebd46ae. In full12 the layout took 20 minutes to
+the GDS, 16 of them in the ECO, and the sign-off run 36 minutes at eight
+jobs. The GDS of release 1.1 has SHA-256
+``8b38b1b4f0f6b5d1fa8806a791b1e67cd412cddfa49958113e1614ed3f0daf56``.
+
+Open items of 1.1:
+
+- The clock-pin slew at tt (151.06 ps on 44 pins) and clk's insertion and
+  skew at ss (4.666 and 0.654 ns), both from the tree builder's leaf slew aim
+  of 0.25 ns (``runs/closure_09_lane_trees.rst``).
+- The slew at 12 pins behind one ``scan_en`` net that the ECO's coupling
+  repair gave the widest spacing.
+- Survivors 2, 23 and 29 of the draw over all modules, with their reasons in
+  ``runs/signoff_05_release11.rst``.
+- The items of 1.0 that still hold (``README.rst``).
+
 Release 1.0
-===========
+-----------
 
-Release 1.0 is the GVSP zero-copy placement engine as one flat hard block in
-sky130hd, 3004.26 by 3005.60 um with an L outline, at 112 MHz with divided
-clocks of 56 and 28 MHz, two placement lanes and 14 SRAM macros. Chip
-integration places it twice, once per camera port (``doc/integration.rst``).
-
-Commit and verdict
-------------------
-
-The release is the commit that holds this file. Its RTL is that of the freeze
-commit 04cce41, and its flow and constraints are those of e5bf9c0. Later
-commits change own report scripts and their make targets, documents, records
-and pictures, none of which is an input of the layout.
+Release 1.0 is commit db5979a, and it is rebuilt from a checkout of that
+commit as its own copy of this file says. Its RTL is that of the freeze
+commit 04cce41, and its flow and constraints are those of e5bf9c0.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +112,7 @@ them. Their figures are in ``runs/signoff.csv`` and
 ``runs/signoff_04_release.rst``.
 
 Contents
---------
+~~~~~~~~
 
 Nothing built is kept in git. The release is rebuilt from the repository:
 
@@ -54,7 +131,7 @@ MANIFEST with the size and SHA-256 of each file. For release 1.0 the GDS has
 SHA-256 ``4ca9da6f...``.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 From a clean checkout, with the tools of ``tools/README.rst`` and the sky130A
 PDK under ``$PDK_ROOT``:
@@ -70,7 +147,7 @@ redoes the layout. On this machine the layout takes about 8 minutes and the
 sign-off run about 45.
 
 Open items
-----------
+~~~~~~~~~~
 
 None of these fails sign-off or the release bars.
 
