@@ -253,6 +253,15 @@ tracks. DRC counts the router's violations. Area is the design area that the flo
      - 1,139
      - 0 (sign-off's routing check passed in the release run)
      - 4,577,528
+   * - full14, ``make signoff`` of bfa6ede, 0.21 ns leaf slew and 40% test-net margin (``signoff_05``)
+     - synthesized, 78,091 cells, two lanes
+     - sign-off
+     - +0.079 (sign-off)
+     - 0.00
+     - +0.057 (sign-off)
+     - 1,333
+     - 0 (router); sign-off's DRC one m3.7 hole
+     - 4,634,348
    * - full13, test trees repaired in every ECO round, 0.21 ns leaf slew (``signoff_05``)
      - synthesized, 78,091 cells, two lanes
      - ECO, stopped

@@ -271,3 +271,31 @@ misses stand in ``signoff/pending`` with their figures.
 where that report passed, so no hand-off views of 1.1 were written and
 ``make forwarded-clocks`` was not run. ``make picture`` drew
 ``runs/placed.png`` and ``runs/routed.png`` from full12's layout.
+
+Run full14, after the release
+-----------------------------
+
+``make signoff THREADS=8`` from a clean checkout of bfa6ede, whose flow adds
+a 0.21 ns leaf slew aim for the tree builder and 40% of slew margin on the
+test trees to that of 1.1, with three sign-off jobs:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 1336 s
+   FAIL  drc          3 of 4 items passed, 1577 s
+           fail rule/m3.7: 1 of 'm3.7 : min. m3 holes area : 0.2um²' at (1492.15, 1297.68) in oswego_zcp
+   PASS  clocks       16 of 16 items passed, 1861 s
+   PASS  routing      6 of 6 items passed, 2429 s
+   SIGNOFF FAIL oswego_zcp (not signed off): 28 passed; failed: drc
+
+Setup read +0.079 ns, hold +0.057 ns, power 354.4 mW, static drop 1.21% and
+the clock-pin slew at tt 137 ps. The own clock report passed at both corners
+(clk 3.972 to 4.445 ns at ss, skew 0.473 ns), and the crossing report too
+(worst pair 0.512 ns at ss, 0.205 ns at ff). The coupling report on
+sign-off's extraction read ``net121194`` (``scan_en``) at 0.317 at ss and
+0.334 at ff, over the 0.33 ceiling; the ECO had read it at 0.338 at ff after
+its last round and had no round left. The reset trees read 3.693, 3.911 and
+1.019 ns. The met3 hole and that net were not traced further, no release run
+was made, and both stand in ``signoff/pending``. The reset-assertion, scan
+and four-state checks were not run on full14. ``runs/signoff.csv`` keeps
+full12's record, that of the release.
