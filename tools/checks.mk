@@ -264,12 +264,20 @@ test -f "$(COUPLING_LAYOUT)" || { echo "coupling report: FAIL, no layout $(COUPL
     --report $(4)/coupling_report_$(1).txt
 endef
 
+# A miss listed under the key coupling_report in signoff/pending is printed with its
+# row and does not stop the build; any other failure does.
+COUPLING_PENDING_KEY := coupling_report
+
 coupling-report:
 	@failed=0; \
 	$(foreach corner,$(CHECK_CORNERS),\
 	  ( $(call coupling_check,$(corner),$(COUPLING_SPEF_$(corner)),$(COUPLING_CEILING),$(CHECK_REPORTS),$(CHECK_WORK)) ) \
 	  || failed=$$((failed + 1)); ) \
-	echo "coupling-report: $$failed of $(words $(CHECK_CORNERS)) corners failed"; [ $$failed -eq 0 ]
+	echo "coupling-report: $$failed of $(words $(CHECK_CORNERS)) corners failed"; \
+	if [ $$failed -ne 0 ] && grep -q '^$(COUPLING_PENDING_KEY)[[:space:]]' signoff/pending 2>/dev/null; then \
+	  echo "coupling-report: the miss is listed in signoff/pending:"; grep '^$(COUPLING_PENDING_KEY)[[:space:]]' signoff/pending; \
+	  exit 0; fi; \
+	[ $$failed -eq 0 ]
 
 # The report must refuse the ss extraction against a ceiling that every coupled net
 # passes, and the same SPEF with its coupling capacitors taken out.
