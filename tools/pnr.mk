@@ -23,7 +23,7 @@ LAYOUT_ENV = CTS_TOOL_OPTIONS="$(CTS_TOOL_OPTIONS)" HOLD_REPAIR_OPTIONS="$(HOLD_
   CELL_LEF=$(CELL_LEF) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
   MACRO_LEFS="$(MACRO_LEFS)" MACRO_LIBS="$(MACRO_LIBS)" \
   FLOORPLAN_PLAN=$(PNR_DIR)/floorplan_plan.tcl SCAN_CHAINS=$(PNR_DIR)/scan_chains.tcl \
-  VIEWS_DIR=$(VIEWS_DIR) OPENROAD_EXE=$(OPENROAD)
+  VIEWS_DIR=$(VIEWS_DIR) OPENROAD_EXE=$(OPENROAD) KLAYOUT_EXE=$(KLAYOUT)
 
 # One step: the script's log goes to logs/, its wall time to logs/times.txt. A second
 # argument gives the step more environment and a third names its log.
