@@ -76,7 +76,7 @@ $(PNR_STAMPS)/route.sha: $(PNR_DIR)/3_2_clock_repair.def FORCE | $(PNR_STAMPS)
 	  flow/fill.tcl,$(STAMP_WORDS))
 
 $(PNR_STAMPS)/eco.sha: $(PNR_DIR)/4_3_fill.def FORCE | $(PNR_STAMPS)
-	$(call stamp,$@,$< $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_COMMON) flow/eco.tcl flow/extract_rc.tcl scripts/coupling_report.py \
+	$(call stamp,$@,$< $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_COMMON) flow/eco.tcl flow/extract_rc.tcl scripts/coupling_report.py scripts/metal_holes.py \
 	  $(wildcard flow/eco_edits.tcl),$(STAMP_WORDS))
 
 $(PNR_STAMPS)/views.sha: $(PNR_DIR)/5_eco.def FORCE | $(PNR_STAMPS)

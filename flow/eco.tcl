@@ -56,7 +56,7 @@ set coupling_script [file join [file dirname [info script]] .. scripts coupling_
 set extract_script [file join [file dirname [info script]] extract_rc.tcl]
 create_ndr -name quiet_wide_spacing -spacing $quiet_wide_spacing -width *1
 create_ndr -name quiet_widest_spacing -spacing $quiet_widest_spacing -width *1
-create_ndr -name quiet_low_spacing -spacing $quiet_wide_spacing -width *1
+create_ndr -name quiet_low_spacing -spacing $quiet_widest_spacing -width *1
 set widened {}
 proc quiet_nets_over {stage round ceiling} {
   global results reports coupling_script extract_script
@@ -87,23 +87,24 @@ proc quiet_nets_over {stage round ceiling} {
 
 # Called between global_route -start_incremental and -end_incremental. Between the
 # timing rounds (lower 1), a net that is still over with a wider rule moves to met1 and
-# met2 with the wider spacing (rule quiet_low_spacing), and back to met3 and met4 if it
-# is over there too. These nets run along the channels between the SRAMs, where the
-# router writes a wire whose spacing it cannot keep as TAPER, at the default spacing.
-# There ten times the spacing raised a net from 0.34 to 0.41 (full11), where met1 and
-# met2 took two of three such nets below 0.30 (closure_07).
+# met2 with the widest spacing (rule quiet_low_spacing), and stays there: if it is over
+# again it is routed there again. These nets run along the channels between the SRAMs,
+# where the router writes a wire whose spacing it cannot keep as TAPER, at the default
+# spacing. There ten times the spacing raised a net from 0.34 to 0.41 (full11), where
+# met1 and met2 took two of three such nets below 0.30 (closure_07). Met1 and met2 are
+# less than half as thick as met3 and met4, so a side wire couples less at equal
+# spacing. On full14's layout, net121194 read 0.365 at min RC with the widest spacing
+# on met3 and met4, 0.408 at double width there, and 0.305 with the widest spacing on
+# met1 and met2, against 0.338 with the wide spacing there (runs/closure_10).
 proc widen_quiet_nets {names {lower 0}} {
   global block widened quiet_layers quiet_low_layers
   foreach name $names {
     set net [$block findNet $name]
     set rule [$net getNonDefaultRule]
     set rule_name [expr {$rule eq "NULL" ? "" : [$rule getName]}]
-    if {$lower && $rule_name in {quiet_wide_spacing quiet_widest_spacing}} {
+    if {($lower && $rule_name in {quiet_wide_spacing quiet_widest_spacing}) || $rule_name eq "quiet_low_spacing"} {
       assign_ndr -ndr quiet_low_spacing -net $name
       set_net_routing -layers $quiet_low_layers [get_nets $name]
-    } elseif {$lower && $rule_name eq "quiet_low_spacing"} {
-      assign_ndr -ndr quiet_wide_spacing -net $name
-      set_net_routing -layers $quiet_layers [get_nets $name]
     } elseif {$name in $widened} {
       assign_ndr -ndr quiet_widest_spacing -net $name
     } else {
@@ -265,6 +266,84 @@ set_placement_padding -masters $padded_cells -left 0 -right 0
 filler_placement $fill_cells
 global_connect
 check_placement
+
+# METAL HOLES
+# The router does not check the metals' minimum enclosed area (rules m1.7 to m4.7). A
+# loop of one net's wires and via pads can close a hole under it, as a scan_en net with
+# a spacing rule did on met3 in full14 (0.10 um2 against 0.2). Each such hole is found
+# on the whole merged layout by scripts/metal_holes.py and filled with a patch of the
+# net whose wire borders it. The metal round it is that net's own, so the patch meets
+# every spacing. A second search must then find none.
+set holes_script [file join [file dirname [info script]] .. scripts metal_holes.py]
+proc find_metal_holes {name} {
+  global results reports holes_script tech_lef cell_lef macro_lefs platform
+  write_def $results/$name.def
+  set ::env(QT_QPA_PLATFORM) offscreen
+  if {[catch {exec $::env(KLAYOUT_EXE) -zz -r $holes_script -rd def_path=$results/$name.def \
+    -rd tech_lef=$tech_lef -rd lefs=[join [concat $cell_lef $macro_lefs]] \
+    -rd layers=$platform/sky130hd.lyt -rd threads=$::env(THREADS) -rd out=$reports/$name.tsv \
+    >& $reports/$name.log} message]} {
+    error "metal holes: the search on $name.def failed: $message"
+  }
+  set listing [open $reports/$name.tsv]
+  set rows [lrange [split [string trim [read $listing]] "\n"] 1 end]
+  close $listing
+  file delete $results/$name.def
+  return $rows
+}
+
+proc fill_metal_holes {rows} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach row $rows {
+    lassign [split $row "\t"] layer_name x1 y1 x2 y2 area
+    foreach corner {x1 y1 x2 y2} {
+      set $corner [expr {round([set $corner] * $dbu)}]
+    }
+    set layer [$tech findLayer $layer_name]
+    set owner ""
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {$wire eq "NULL" || [$net isSpecial]} continue
+      set box [$wire getBBox]
+      if {[$box xMin] > $x1 || [$box yMin] > $y1 || [$box xMax] < $x2 || [$box yMax] < $y2} continue
+      set shapes [odb::dbWireShapeItr]
+      $shapes begin $wire
+      set shape [odb::dbShape]
+      while {[$shapes next $shape]} {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ne $layer_name} continue
+        if {[$shape xMin] <= $x2 && [$shape xMax] >= $x1 && [$shape yMin] <= $y2 && [$shape yMax] >= $y1} {
+          set owner $net
+          break
+        }
+      }
+      if {$owner ne ""} break
+    }
+    if {$owner eq ""} {
+      error "metal holes: no net's $layer_name wire borders the hole at ($x1 $y1) ($x2 $y2)"
+    }
+    set cx [expr {($x1 + $x2) / 2}]
+    set cy [expr {($y1 + $y2) / 2}]
+    set encoder [odb::dbWireEncoder]
+    $encoder append [$owner getWire]
+    $encoder newPath $layer ROUTED
+    $encoder addPoint $cx $cy
+    $encoder addRect [expr {$x1 - $cx}] [expr {$y1 - $cy}] [expr {$x2 - $cx}] [expr {$y2 - $cy}]
+    $encoder end
+    puts "metal holes: $layer_name hole of $area um2 at ($x1 $y1) ($x2 $y2) filled on [$owner getName]"
+  }
+}
+
+set holes [find_metal_holes metal_holes]
+puts "metal holes: [llength $holes] under the minimum area"
+if {[llength $holes]} {
+  fill_metal_holes $holes
+  set left [find_metal_holes metal_holes_filled]
+  if {[llength $left]} {
+    error "metal holes: [llength $left] left after the fill: $left"
+  }
+}
 
 # The database and DEF are written ahead of the extraction, which drops the router's
 # patches.
