@@ -281,7 +281,7 @@ proc find_metal_holes {name} {
   set ::env(QT_QPA_PLATFORM) offscreen
   if {[catch {exec $::env(KLAYOUT_EXE) -zz -r $holes_script -rd def_path=$results/$name.def \
     -rd tech_lef=$tech_lef -rd lefs=[join [concat $cell_lef $macro_lefs]] \
-    -rd layers=$platform/sky130hd.lyt -rd threads=$::env(THREADS) -rd out=$reports/$name.tsv \
+    -rd layers=$platform/sky130hd.lyt -rd out=$reports/$name.tsv \
     >& $reports/$name.log} message]} {
     error "metal holes: the search on $name.def failed: $message"
   }

@@ -2,9 +2,10 @@
 
 Run by KLayout on a routed DEF:
   klayout -zz -r scripts/metal_holes.py -rd def_path=DEF -rd tech_lef=LEF -rd lefs="LEF ..."
-    -rd layers=LYT -rd threads=N -rd out=TSV
+    -rd layers=LYT -rd out=TSV
 
-Each metal is merged over the whole layout, cells and vias included, and every hole
+Each metal is merged flat over the whole layout, cells and vias included (on full14,
+29 s flat against 78 s hierarchical, single-threaded either way), and every hole
 under the rule's area is written to TSV (layer, bounding box and area in um and
 um2). A router loop of one net can close such a hole, which the router does not
 check and sign-off's DRC fails (m3.7 in full14). The script exits 1 when it cannot
@@ -31,8 +32,6 @@ if not layout.top_cells():
 top = layout.top_cells()[0]
 units = 1.0 / layout.dbu
 
-store = pya.DeepShapeStore()
-store.threads = int(threads)
 found = []
 for name, (number, limit) in RULES.items():
     region = pya.Region()
@@ -40,7 +39,7 @@ for name, (number, limit) in RULES.items():
     for datatype in DATATYPES:
         index = layout.find_layer(number, datatype)
         if index is not None:
-            part = pya.Region(top.begin_shapes_rec(index), store)
+            part = pya.Region(top.begin_shapes_rec(index))
             shapes += part.count()
             region += part
     if shapes == 0:
