@@ -52,6 +52,8 @@ Records
   the tree builder's slew aim.
 * ``signoff_05_release11.rst``: the mutant draw of release 1.1 and its
   survivors, and the whole sign-off and release runs of 1.1.
+* ``closure_10_holes_low_layers.rst``: full14's met3 hole and its fill in the
+  ECO, and the low-layer rule for a ``scan_en`` net over the coupling ceiling.
 
 Summary
 -------
