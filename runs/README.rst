@@ -54,6 +54,8 @@ Records
   survivors, and the whole sign-off and release runs of 1.1.
 * ``closure_10_holes_low_layers.rst``: full14's met3 hole and its fill in the
   ECO, and the low-layer rule for a ``scan_en`` net over the coupling ceiling.
+* ``signoff_06_release11.rst``: full15, its sign-off and release runs, and the
+  figures of release 1.1.
 
 Summary
 -------
@@ -264,6 +266,15 @@ tracks. DRC counts the router's violations. Area is the design area that the flo
      - 1,333
      - 0 (router); sign-off's DRC one m3.7 hole
      - 4,634,348
+   * - full15, ``make signoff`` of 6edae7d, metal holes filled, low-layer coupling rule (``closure_10``, ``signoff_06``), release 1.1
+     - synthesized, 78,091 cells, two lanes
+     - sign-off
+     - +0.074 (sign-off)
+     - 0.00
+     - +0.057 (sign-off)
+     - 1,333
+     - 0 (sign-off's routing check passed in the release run)
+     - 4,634,353
    * - full13, test trees repaired in every ECO round, 0.21 ns leaf slew (``signoff_05``)
      - synthesized, 78,091 cells, two lanes
      - ECO, stopped
