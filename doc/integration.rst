@@ -12,11 +12,10 @@ Unless a section says otherwise, the figures below come from the sign-off run
 full7 (``make signoff`` of commit e5bf9c0), from the own checks and
 ``make handoff`` on the same layout, and from ``make forwarded-clocks`` on the
 hand-off views. This is the layout of release 1.0, the last signed-off one
-(``doc/release.rst``). Release 1.1 (run full12) is not signed off; where its
-figures moved, they are given beside those of full7 and marked full12.
-Its layout has no hand-off views, since ``make handoff`` refuses a layout
-whose clock report fails, so the views and forwarded-clock latencies below
-are those of full7.
+(``doc/release.rst``). Release 1.1 (run full15, commit 6edae7d) is signed
+off by its release run. Its forwarded-clock latencies, GDS, drop and power
+are given below and marked full15; the other figures, where 1.1 was not
+measured again in the same way, are those of full7.
 
 Hand-off views
 --------------
@@ -52,8 +51,8 @@ is written.
    * - ``MANIFEST``
      - size and SHA-256 of each file, the commit, and the database with its stage and date
 
-The GDS is the one that full7 signed off (SHA-256 ``4ca9da6f...``, the same in
-the MANIFEST). The database is in the layout tool's own format, which OpenROAD
+The GDS is the one that full15's release run signed off (SHA-256
+``d7e27613...``, the same in the MANIFEST; full7's was ``4ca9da6f...``). The database is in the layout tool's own format, which OpenROAD
 cannot read. The same layout as DEF is ``build/pnr/final.def``, which is the
 DEF that full7 read.
 
@@ -254,11 +253,12 @@ Clocks
 
 The forwarded clocks leave with the tree of the registers that launch their
 interfaces, and the AXI and event budgets count from the clock at the block's
-pin. In the clock report, clk_h_out reaches its pin within 0.199 ns of its 434
-launching registers and clk_q_out within 0.533 ns of its 521 (limit 0.6 ns).
+pin. In full15's clock report at ss with max RC, clk_h_out reaches its pin
+within 0.157 ns of its 434 launching registers and clk_q_out within 0.422 ns
+of its 521 (limit 0.6 ns; full7 read 0.199 and 0.533 ns at nominal RC).
 Timed flat from the hand-off netlist, SPEF and SDC by ``make forwarded-clocks``,
 one corner a session, the rising edge reaches the drivers of the pins these
-times after it enters at ``clk`` (early to late, with the 5% derates):
+times after it enters at ``clk`` (early to late, with the 5% derates; full15):
 
 .. list-table::
    :header-rows: 1
@@ -267,11 +267,11 @@ times after it enters at ``clk`` (early to late, with the 5% derates):
      - ss_100C_1v60, max RC (ns)
      - ff_n40C_1v95, min RC (ns)
    * - ``clk_h_out``
-     - 3.93 to 4.34
-     - 1.47 to 1.62
+     - 3.89 to 4.30
+     - 1.46 to 1.61
    * - ``clk_q_out``
-     - 4.25 to 4.70
-     - 1.56 to 1.72
+     - 4.18 to 4.62
+     - 1.57 to 1.73
 
 The Liberty models carry no arc from ``clk`` to either forwarded clock. The
 timer writes none for these pins, which lie behind the sources of the
@@ -355,8 +355,8 @@ south edge.
 Sign-off judges static drop with an ideal supply at every one of these pins.
 Full7 measured 1.20% (21.6 mV) on VDD and 1.16% (20.8 mV) on VSS at the
 workload, with the worst point at (1764.56, 2521.44) in the upper leg, which
-is fed from the west edge alone. full12 measured 1.15% (20.7 mV) on VDD and
-1.11% (20.0 mV) on VSS, with the worst point at (1787.33, 2483.36). The drops of the block and the chip grid add,
+is fed from the west edge alone. full15 measured 1.21% (21.7 mV) on VDD and
+1.16% (20.9 mV) on VSS, with the worst point at (1791.24, 2216.80). The drops of the block and the chip grid add,
 so we split the limit of 3% per rail as follows:
 
 .. list-table::
@@ -367,7 +367,7 @@ so we split the limit of 3% per rail as follows:
      - Measured
    * - Block, from its supply pins to any cell
      - 1.5% (27 mV at 1.80 V)
-     - 1.20% (full7)
+     - 1.21% (full15; full7 1.20%)
    * - Chip grid, from the bumps to every block supply pin
      - 1.5% (27 mV at 1.80 V)
      - not measured here
@@ -376,9 +376,8 @@ The block keeps 0.3% of its share in hand, because its SRAM power is an
 estimate.
 
 At the workload the block draws 353.1 mW at tt_025C_1v80 (full7), about
-0.20 A per rail, and two copies draw 706 mW. full12 draws 342.9 mW (sequential
-cells 145.9, combinational 36.0, clock network 58.9 and SRAMs 102.2 mW), 9.5 mW
-less than full7 in the clock network.
+0.20 A per rail, and two copies draw 706 mW. full15 draws 354.4 mW (sequential
+cells 145.9, combinational 38.5, clock network 67.8 and SRAMs 102.2 mW).
 
 .. list-table::
    :header-rows: 1

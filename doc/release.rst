@@ -9,15 +9,17 @@ per camera port (``doc/integration.rst``).
 Release 1.1
 -----------
 
-Release 1.1 is the layout of commit ebd46ae, made by run full12, and it is
-rebuilt from a checkout of that commit. It is not signed off: the sign-off
-runs of its layout failed the clocks and electrical checks, and the own clock
-report failed at ss (below). Release 1.0 remains the last signed-off release.
-The RTL of 1.1 is that of the freeze commit 04cce41, unchanged since 1.0.
-Commits after ebd46ae change documents, records, pictures, the CI script and
-the number of sign-off jobs. The flow changes made after it (a 0.21 ns leaf
-slew aim for the tree builder and 40% of slew margin on the test trees) are
-not part of 1.1, and the README gives what their run showed.
+Release 1.1 is the layout of commit 6edae7d, made by run full15, and it is
+rebuilt from a checkout of that commit. It is signed off: the release run on
+its layout gave SIGNOFF PASS. The RTL of 1.1 is that of the freeze commit
+04cce41, unchanged since 1.0. Commits after 6edae7d change documents,
+records and pictures.
+
+A first build of 1.1, the layout of ebd46ae (run full12), failed the clocks
+and electrical checks and the own clock report at ss, and was withdrawn
+before hand-off; a build of bfa6ede (run full14) failed DRC on one met3 hole
+and the coupling report at ff. Both are recorded in
+``runs/signoff_05_release11.rst`` and ``runs/closure_10_holes_low_layers.rst``.
 
 What changed, and why:
 
@@ -27,25 +29,30 @@ What changed, and why:
   On 1.0's layout they showed clk at 4.634 ns at ss, over its 4.5 ns limit.
   The clock tree now centres the clk taps on a target of their own, the
   lanes' clock gates hang on two inverters in place of two buffers, and the
-  tree builder aims its leaves at 0.25 ns of slew, which takes the lanes'
-  gated trees from 10 to 14 inverters down to six.
+  tree builder aims its leaves at 0.21 ns of slew in place of its default
+  0.163 ns, which makes the lanes' gated trees shallower, and full15's
+  clock-pin slew at tt read 136.38 ps against 150 (``runs/closure_09_lane_trees.rst``).
 - The reset, ``scan_en`` and ``test_mode`` nets are held below a coupling
   share of one third of the supply. They get wider spacing, keep to met3 and
   met4 where they span more than 25 um, and the ECO routes the worst again
-  with wider rules, before its timing rounds and between them. Timing repair
-  no longer rebuilds the ``scan_en`` tree, which it had strung along the
-  SRAM channels. The router's warning on these nets remains, since its
-  estimate does not follow the routes.
+  with wider rules, before its timing rounds and between them; a net still
+  over with a wider rule moves to met1 and met2 with the widest spacing and
+  stays there. Timing repair no longer rebuilds the ``scan_en`` tree, and
+  the test trees' slew repair keeps 40% of margin. The router's warning on
+  these nets remains, since its estimate does not follow the routes.
+- The ECO fills metal holes under the kit's minimum enclosed area, which a
+  loop of one net's route can close and the router does not check.
 - The extraction of the flow takes the kit's via resistance, and the ECO's
   final SPEFs come from sign-off's extractor.
 - The read-ahead and the ingress capacity with the write master stalled are
   specified exactly, and the bench checks every page-table read, the capacity
   and a ``pcie_rst_n`` sweep over every phase of a lane's packet.
 - The reset trees are cut at the widest gap between their pins, so that no
-  branch crosses the SRAM column and back, and a lone reset pin far from its
-  branch gets a leaf buffer of its own. The reset-tree target is derived from
-  clk's recovery budget (5.0 ns), and the clk tree, which read 5.61 ns, now
-  meets it.
+  branch crosses the SRAM column and back. The reset-tree target is derived
+  from clk's recovery budget (5.0 ns), and the clk tree, which read 5.61 ns,
+  now meets it (3.693 ns in full15).
+- ``make signoff`` runs three sign-off checks at a time, since the routing
+  check's tool holds 25 GB for each strip of the die.
 
 .. list-table::
    :header-rows: 1
@@ -53,35 +60,33 @@ What changed, and why:
    * - Run
      - What was run
      - Verdict
-   * - full12
-     - ``make signoff THREADS=8`` from a clean checkout of ebd46ae (build folder empty), eight sign-off jobs
-     - SIGNOFF FAIL, 26 checks passed; failed: clocks (151.06 ps of clock-pin slew at tt on 44 pins, limit 150), electrical (0.8455 ns of slew at 12 pins, limit 0.75), routing (its tool killed for memory)
+   * - full15
+     - ``make signoff THREADS=8`` from a clean checkout of 6edae7d (build folder empty), three sign-off jobs
+     - SIGNOFF FAIL, 28 checks passed; failed: routing, whose tool was killed for memory (exit -9) while other checks ran beside it. No other check failed
    * - own checks
-     - clock, crossing, reset-assertion and coupling reports at ss (max RC) and ff (min RC), scan shift and four-state simulations, each also on its bad input, on the layout of full12
-     - clock report FAIL at ss (clk 4.666 ns, skew 0.654 ns), PASS at ff; crossing, reset-assertion, coupling, scan-shift and four-state checks PASS; every bad input refused
-   * - hand-off
-     - ``make handoff`` on the layout of full12
-     - refused: the hand-off takes the clock report only where it passed, and it fails at ss, so no hand-off views of 1.1 were written and ``make forwarded-clocks`` was not run
+     - clock, crossing, reset-assertion and coupling reports at ss (max RC) and ff (min RC), scan shift and four-state simulations, each also on its bad input, on the layout of full15
+     - all pass; every bad input refused
    * - release run
-     - ``signoff run signoff/oswego_zcp.toml --release -j 3`` on the layout of full12
-     - SIGNOFF FAIL, 28 checks passed; failed: clocks and electrical, as in full12; routing passed, and the record check matched full12's 20 figures
+     - ``signoff run signoff/oswego_zcp.toml --release -j 2 --out build/signoff/release`` on the layout of full15
+     - SIGNOFF PASS, 30 checks passed, 4 not applicable; routing passed 6 of 6 items, and the record check matched full15's figures (20 of 20 items)
+   * - hand-off
+     - ``make handoff`` and ``make forwarded-clocks`` on the layout of full15
+     - views written and read back (``handoff check: PASS`` for both corners and both modes)
 
-Figures are in ``runs/signoff.csv``, which full12's ``--record`` wrote, and
-``runs/signoff_05_release11.rst``. It is rebuilt as the notes of 1.0 below
-say, from a checkout of ebd46ae. In full12 the layout took 20 minutes to
-the GDS, 16 of them in the ECO, and the sign-off run 36 minutes at eight
+Figures are in ``runs/signoff.csv``, which full15's ``--record`` wrote, and
+``runs/signoff_06_release11.rst``. The release run took 69 minutes at two
 jobs. The GDS of release 1.1 has SHA-256
-``8b38b1b4f0f6b5d1fa8806a791b1e67cd412cddfa49958113e1614ed3f0daf56``.
+``d7e27613debaa5bbd0462f8ba8ba5f2087b5a05751e384efbf5d634ddcf2717a``.
 
-Open items of 1.1:
+Open items of 1.1 (none fails sign-off or the release bars):
 
-- The clock-pin slew at tt (151.06 ps on 44 pins) and clk's insertion and
-  skew at ss (4.666 and 0.654 ns), both from the tree builder's leaf slew aim
-  of 0.25 ns (``runs/closure_09_lane_trees.rst``).
-- The slew at 12 pins behind one ``scan_en`` net that the ECO's coupling
-  repair gave the widest spacing.
-- Survivors 2, 23 and 29 of the draw over all modules, with their reasons in
-  ``runs/signoff_05_release11.rst``.
+- Survivors 2, 23 and 29 of the draw over all modules (27 of 30 caught), with
+  their reasons in ``runs/signoff_05_release11.rst``.
+- ``make signoff`` at three jobs can lose the routing check to memory, as in
+  full15; the release run at two jobs passed it.
+- The coupling rule for the low layers was chosen on one net of one layout,
+  and the ECO used all six of its rounds before its last coupling
+  measurement came out clean (``runs/closure_10_holes_low_layers.rst``).
 - The items of 1.0 that still hold (``README.rst``).
 
 Release 1.0
