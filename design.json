@@ -17,6 +17,7 @@
     "rtl/zcp_miss_handler.sv",
     "rtl/zcp_parser.sv",
     "rtl/zcp_phase_reg.sv",
+    "rtl/zcp_reset_mux.sv",
     "rtl/zcp_reset_sync.sv",
     "rtl/zcp_splitter.sv",
     "rtl/zcp_sram_256x32.sv",

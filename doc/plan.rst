@@ -221,6 +221,78 @@ whose enable comes from another domain is not such a pair, because its clock
 pin heads the branch that it gates. Its gating check must have positive
 slack instead.
 
+Clock gating
+------------
+
+Register banks that load under an enable sit behind a clock gate, so that
+they are clocked only in the cycles that load them. Every gate is a
+``zcp_clock_gate``, a latch-based kit gate whose ``SCE`` input is ``scan_en``.
+Each gate hangs on the ungated clock of its domain and never behind another
+gate, so a register sees one gate delay at most. A bank inside a lane or in the
+register bank whose unit already has a gate gets a gate beside it, with an
+enable that can only be true while the unit's own gate is open. An immediate
+assertion in the RTL checks that implication in every simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Gates
+     - Banks
+   * - each lane
+     - clk
+     - 58
+     - the lane (1), beat buffer entries (48, 146 bits each), dispatch copy,
+       hold, staging word, commit, commit page number, translated page
+       numbers (2), request and final word
+   * - parser
+     - clk
+     - 15
+     - decode, stage, skid and output registers, block slots (4), packet
+       stores (4), configuration write and pending word
+   * - register bank
+     - clk
+     - 23
+     - the register write path, the resend timeout, the fields of each stream
+       and the derived geometry of each stream
+   * - ingress
+     - clk
+     - 2
+     - the two entries of the input skid
+   * - hole map
+     - clk_h
+     - 1
+     - the resend scan
+   * - all
+     - clk 156, clk_h 1
+     - 157
+     -
+
+A beat buffer entry is written at most once per cycle, so at most one of a
+lane's 48 entry gates opens in a cycle. The banks of clk_h (write master
+queue, write data and skid, staging word) stay ungated. Gated, their trees
+came out up to 0.5 ns later than the other clk_h leaves at placement, which
+the 0.6 ns skew limit of clk_h and its crossings with clk do not leave room
+for. The lane's record and page-address banks (13 and 19 bits) stay ungated
+too. Their enables come late in the cycle, and at the gate's early clock they
+missed setup by up to 0.21 ns after global routing.
+
+The enable of a gate is a path from registers of the gate's own clock to the
+gate's ``GATE`` pin, checked for setup and hold against the gate's clock pin
+like any data path. The gate sits at the top of its branch, so its clock
+arrives earlier than the registers' clock by the depth of the branch below it,
+and that time comes off the enable's budget. In shift mode ``scan_en`` holds
+every gate open, so every register shifts on every clk edge, and all
+registers stay on the one clk tree. In capture (``test_mode`` = 1,
+``scan_en`` = 0) the gates work as in functional mode.
+
+The clock tree hangs the clk gates on a buffer of their own at the root, and
+the tree builder grows a tree from there to the gates' clock pins. Each gate's
+output is a tap with a tree of its own, balanced with the ungated clk
+registers to the clk target, so the gated and ungated leaves of clk fall in
+one window and the 0.6 ns skew and crossing limits hold for both.
+
 Resets and modes
 ----------------
 

@@ -104,6 +104,7 @@ module oswego_zcp #(
   zcp_ingress u_ingress (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (s_axis_tready),
     .s_axis_tdata  (s_axis_tdata),
@@ -205,6 +206,7 @@ module oswego_zcp #(
     .rst_n            (rst_n),
     .h_tick           (h_tick),
     .rst_h_n          (rst_h_n),
+    .scan_en          (scan_en),
     .in_valid         (in_valid),
     .in_ready         (in_ready),
     .in_data          (in_data),

@@ -50,18 +50,25 @@ module zcp_config
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rw_valid) begin
-      write_global <= (rw_addr[15:4] == 12'h000);
-      write_stream[0] <= (rw_addr[15:4] == REG_STREAM0[15:4]);
-      write_stream[1] <= (rw_addr[15:4] == REG_STREAM1[15:4]);
-      offset <= rw_addr[3:0];
-      write_data <= rw_data;
-      for (int stream = 0; stream < 2; stream++) begin
-        write_invalidate[stream] <= ((rw_addr == (REG_STREAM0 + 16'(stream) * 16'h0010 + 16'(REG_PT_BASE)))
-                                     || (rw_addr == (REG_STREAM0 + 16'(stream) * 16'h0010 + 16'(REG_PT_LENGTH)))
-                                     || ((rw_addr == REG_XLATE_INVALIDATE) && rw_data[stream]));
-      end
+  logic decode_clk;
+
+  zcp_clock_gate u_decode_gate (
+    .clk     (clk),
+    .enable  (rw_valid),
+    .scan_en (scan_en),
+    .gclk    (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk) begin
+    write_global <= (rw_addr[15:4] == 12'h000);
+    write_stream[0] <= (rw_addr[15:4] == REG_STREAM0[15:4]);
+    write_stream[1] <= (rw_addr[15:4] == REG_STREAM1[15:4]);
+    offset <= rw_addr[3:0];
+    write_data <= rw_data;
+    for (int stream = 0; stream < 2; stream++) begin
+      write_invalidate[stream] <= ((rw_addr == (REG_STREAM0 + 16'(stream) * 16'h0010 + 16'(REG_PT_BASE)))
+                                   || (rw_addr == (REG_STREAM0 + 16'(stream) * 16'h0010 + 16'(REG_PT_LENGTH)))
+                                   || ((rw_addr == REG_XLATE_INVALIDATE) && rw_data[stream]));
     end
   end
 
@@ -79,45 +86,133 @@ module zcp_config
   always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_enable <= 2'd0;
-      cfg_resend_timeout <= 24'd0;
     end else if (write_valid && write_global) begin
       if (offset == REG_CTRL[3:0]) begin
         cfg_enable <= write_data[1:0];
       end
-      if (offset == REG_RESEND_TIMEOUT[3:0]) begin
-        cfg_resend_timeout <= write_data[23:0];
-      end
+    end
+  end
+
+  logic timeout_enable;
+  logic timeout_clk;
+
+  assign timeout_enable = write_valid && write_global && (offset == REG_RESEND_TIMEOUT[3:0]);
+
+  zcp_clock_gate u_timeout_gate (
+    .clk     (clk),
+    .enable  (timeout_enable),
+    .scan_en (scan_en),
+    .gclk    (timeout_clk)
+  );
+
+  always_ff @(posedge timeout_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_resend_timeout <= 24'd0;
+    end else begin
+      cfg_resend_timeout <= write_data[23:0];
     end
   end
 
   // STREAM REGISTERS
+  // Every field but the pixel size has a gate of its own on clk, which
+  // leaves the wide registers without an enable.
+  logic [1:0][9:0] field_enable;
+
   for (genvar stream = 0; stream < 2; stream++) begin : g_stream
+    logic [9:0] field_clk;
+
+    for (genvar field = 0; field < 10; field++) begin : g_field
+      assign field_enable[stream][field] = write_valid && write_stream[stream] && (offset == 4'(field));
+
+      if (field != REG_BYTES_PER_PIXEL) begin : g_gate
+        zcp_clock_gate u_field_gate (
+          .clk     (clk),
+          .enable  (field_enable[stream][field]),
+          .scan_en (scan_en),
+          .gclk    (field_clk[field])
+        );
+      end else begin : g_none
+        assign field_clk[field] = 1'b0;
+      end
+    end
+
     always_ff @(posedge register_clk or negedge rst_n) begin
       if (!rst_n) begin
-        cfg_width[stream*16 +: 16] <= 16'd0;
-        cfg_height[stream*16 +: 16] <= 16'd0;
         cfg_bpp[stream*3 +: 3] <= 3'd0;
+      end else if (field_enable[stream][REG_BYTES_PER_PIXEL]) begin
+        cfg_bpp[stream*3 +: 3] <= write_data[2:0];
+      end
+    end
+
+    always_ff @(posedge field_clk[REG_WIDTH] or negedge rst_n) begin
+      if (!rst_n) begin
+        cfg_width[stream*16 +: 16] <= 16'd0;
+      end else begin
+        cfg_width[stream*16 +: 16] <= write_data[15:0];
+      end
+    end
+
+    always_ff @(posedge field_clk[REG_HEIGHT] or negedge rst_n) begin
+      if (!rst_n) begin
+        cfg_height[stream*16 +: 16] <= 16'd0;
+      end else begin
+        cfg_height[stream*16 +: 16] <= write_data[15:0];
+      end
+    end
+
+    always_ff @(posedge field_clk[REG_STRIDE] or negedge rst_n) begin
+      if (!rst_n) begin
         cfg_stride[stream*24 +: 24] <= 24'd0;
+      end else begin
+        cfg_stride[stream*24 +: 24] <= write_data[23:0];
+      end
+    end
+
+    always_ff @(posedge field_clk[REG_PAYLOAD_SIZE] or negedge rst_n) begin
+      if (!rst_n) begin
         cfg_payload_size[stream*14 +: 14] <= 14'd0;
+      end else begin
+        cfg_payload_size[stream*14 +: 14] <= write_data[13:0];
+      end
+    end
+
+    always_ff @(posedge field_clk[REG_PACKET_COUNT] or negedge rst_n) begin
+      if (!rst_n) begin
         cfg_packet_count[stream*13 +: 13] <= 13'd0;
+      end else begin
+        cfg_packet_count[stream*13 +: 13] <= write_data[12:0];
+      end
+    end
+
+    always_ff @(posedge field_clk[REG_BUFFER_BASE] or negedge rst_n) begin
+      if (!rst_n) begin
         cfg_buffer_base[stream*31 +: 31] <= 31'd0;
+      end else begin
+        cfg_buffer_base[stream*31 +: 31] <= write_data[30:0];
+      end
+    end
+
+    always_ff @(posedge field_clk[REG_CHUNK_BASE] or negedge rst_n) begin
+      if (!rst_n) begin
         cfg_chunk_base[stream*31 +: 31] <= 31'd0;
+      end else begin
+        cfg_chunk_base[stream*31 +: 31] <= write_data[30:0];
+      end
+    end
+
+    always_ff @(posedge field_clk[REG_PT_BASE] or negedge rst_n) begin
+      if (!rst_n) begin
         cfg_pt_base[stream*61 +: 61] <= 61'd0;
+      end else begin
+        cfg_pt_base[stream*61 +: 61] <= write_data[63:3];
+      end
+    end
+
+    always_ff @(posedge field_clk[REG_PT_LENGTH] or negedge rst_n) begin
+      if (!rst_n) begin
         cfg_pt_length[stream*20 +: 20] <= 20'd0;
-      end else if (write_valid && write_stream[stream]) begin
-        case (offset)
-          REG_WIDTH:           cfg_width[stream*16 +: 16] <= write_data[15:0];
-          REG_HEIGHT:          cfg_height[stream*16 +: 16] <= write_data[15:0];
-          REG_BYTES_PER_PIXEL: cfg_bpp[stream*3 +: 3] <= write_data[2:0];
-          REG_STRIDE:          cfg_stride[stream*24 +: 24] <= write_data[23:0];
-          REG_PAYLOAD_SIZE:    cfg_payload_size[stream*14 +: 14] <= write_data[13:0];
-          REG_PACKET_COUNT:    cfg_packet_count[stream*13 +: 13] <= write_data[12:0];
-          REG_BUFFER_BASE:     cfg_buffer_base[stream*31 +: 31] <= write_data[30:0];
-          REG_CHUNK_BASE:      cfg_chunk_base[stream*31 +: 31] <= write_data[30:0];
-          REG_PT_BASE:         cfg_pt_base[stream*61 +: 61] <= write_data[63:3];
-          REG_PT_LENGTH:       cfg_pt_length[stream*20 +: 20] <= write_data[19:0];
-          default: ;
-        endcase
+      end else begin
+        cfg_pt_length[stream*20 +: 20] <= write_data[19:0];
       end
     end
 
@@ -236,23 +331,40 @@ module zcp_config
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cfg_line_bytes <= 36'd0;
-      cfg_image_bytes <= 64'd0;
-    end else if (phase == STORE) begin
-      // One constant part-select per stream: a select whose base is computed
-      // from engine_stream is read as wholly unknown by some simulators when
-      // synthesis writes it with a negative base (IEEE 1800-2017 11.5.1).
-      for (int stream = 0; stream < 2; stream++) begin
-        if (engine_stream == 1'(stream)) begin
-          cfg_line_bytes[stream*18 +: 18] <= line_result;
-          cfg_image_bytes[stream*32 +: 32] <= accumulator;
-        end
+  // One constant part-select per stream: a select whose base is computed
+  // from engine_stream is read as wholly unknown by some simulators when
+  // synthesis writes it with a negative base (IEEE 1800-2017 11.5.1).
+  for (genvar stream = 0; stream < 2; stream++) begin : g_store
+    logic store_clk;
+
+    zcp_clock_gate u_store_gate (
+      .clk     (clk),
+      .enable  ((phase == STORE) && (engine_stream == 1'(stream))),
+      .scan_en (scan_en),
+      .gclk    (store_clk)
+    );
+
+    always_ff @(posedge store_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cfg_line_bytes[stream*18 +: 18] <= 18'd0;
+        cfg_image_bytes[stream*32 +: 32] <= 32'd0;
+      end else begin
+        cfg_line_bytes[stream*18 +: 18] <= line_result;
+        cfg_image_bytes[stream*32 +: 32] <= accumulator;
       end
     end
   end
 
   assign cfg_busy = (phase != IDLE);
+
+  // GATES BESIDE THE REGISTER GATE
+  // The field gates hang on clk rather than behind register_clk, so each
+  // enable must imply the register gate's.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!timeout_enable || write_valid);
+      assert (!(|field_enable) || write_valid);
+    end
+  end
 
 endmodule

@@ -834,6 +834,13 @@ module zcp_hole_map
     load_edges = {load_last && load_missing[31], load_missing ^ {load_missing[30:0], walk_carry}};
   end
 
+  // The buffer has six words, so a 3-bit read index could pass its end.
+  always_ff @(posedge clk) begin
+    if (rst_n && walk_pop) begin
+      assert (buffer_read < 3'(SCAN_DEPTH));
+    end
+  end
+
   // LOWEST EDGE
   always_comb begin
     walk_below = walk_edges << 1;

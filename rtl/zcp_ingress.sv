@@ -2,6 +2,7 @@
 module zcp_ingress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // INGRESS STREAM
   input  logic         s_axis_tvalid,
@@ -36,13 +37,20 @@ module zcp_ingress (
   assign give = in_valid && in_ready;
 
   // ENTRIES
-  // A free entry loads the port every cycle, so the pins see one mux level
-  // and neither tvalid nor in_ready reaches the wide registers.
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < 2; index++) begin
-      if (!entry_valid[index]) begin
-        entry[index] <= port_beat;
-      end
+  // A free entry loads the port every cycle, so neither tvalid nor in_ready
+  // reaches the entry gates.
+  for (genvar index = 0; index < 2; index++) begin : g_entry
+    logic entry_clk;
+
+    zcp_clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (!entry_valid[index]),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[index] <= port_beat;
     end
   end
 

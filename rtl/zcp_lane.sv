@@ -129,13 +129,22 @@ module zcp_lane (
   // The stream's half is copied at dispatch, so that the address and burst
   // arithmetic starts from flip-flops. The copy stays equal to the bank
   // because the parser writes the geometry only while every lane is idle.
-  always_ff @(posedge gclk or negedge rst_n) begin
+  logic dispatch_clk;
+
+  zcp_clock_gate u_dispatch_gate (
+    .clk     (clk),
+    .enable  (dsp_valid),
+    .scan_en (scan_en),
+    .gclk    (dispatch_clk)
+  );
+
+  always_ff @(posedge dispatch_clk or negedge rst_n) begin
     if (!rst_n) begin
       stride <= '0;
       payload_size <= '0;
       line_bytes <= '0;
       image_bytes <= '0;
-    end else if (dsp_valid) begin
+    end else begin
       stride <= dsp_stream ? cfg_stride[47:24] : cfg_stride[23:0];
       payload_size <= dsp_stream ? cfg_payload_size[27:14] : cfg_payload_size[13:0];
       line_bytes <= dsp_stream ? cfg_line_bytes[35:18] : cfg_line_bytes[17:0];
@@ -173,6 +182,18 @@ module zcp_lane (
     if (!rst_n) begin
       busy <= 1'b0;
       start_q <= 1'b0;
+    end else begin
+      start_q <= dsp_valid;
+      if (dsp_valid) begin
+        busy <= 1'b1;
+      end else if (abandon || packet_end) begin
+        busy <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge dispatch_clk or negedge rst_n) begin
+    if (!rst_n) begin
       stream_q <= 1'b0;
       ctx_q <= '0;
       pid_q <= '0;
@@ -180,18 +201,12 @@ module zcp_lane (
       buffer_base_q <= '0;
       chunk_base_q <= '0;
     end else begin
-      start_q <= dsp_valid;
-      if (dsp_valid) begin
-        busy <= 1'b1;
-        stream_q <= dsp_stream;
-        ctx_q <= dsp_ctx;
-        pid_q <= dsp_pid;
-        offset_q <= dsp_offset;
-        buffer_base_q <= dsp_buffer_base;
-        chunk_base_q <= dsp_chunk_base;
-      end else if (abandon || packet_end) begin
-        busy <= 1'b0;
-      end
+      stream_q <= dsp_stream;
+      ctx_q <= dsp_ctx;
+      pid_q <= dsp_pid;
+      offset_q <= dsp_offset;
+      buffer_base_q <= dsp_buffer_base;
+      chunk_base_q <= dsp_chunk_base;
     end
   end
 
@@ -242,22 +257,32 @@ module zcp_lane (
 
   assign fifo_flush = finish || dropping;
 
+  // The beat buffer's entry gates hang on clk beside this lane's gate, which
+  // is only right while every push finds that gate open.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!fifo_push || gate_enable);
+    end
+  end
+
   zcp_lane_fifo u_fifo (
-    .clk        (gclk),
-    .rst_n      (rst_n),
-    .flush      (fifo_flush),
-    .push       (fifo_push),
-    .push_data  (bt_data),
-    .push_keep  (bt_keep),
-    .push_last  (bt_last),
-    .push_bad   (bt_bad),
-    .full       (fifo_full),
-    .pop        (fifo_pop),
-    .head_valid (head_valid),
-    .head_data  (head_data),
-    .head_keep  (head_keep),
-    .head_last  (head_last),
-    .head_bad   (head_bad)
+    .clk         (gclk),
+    .ungated_clk (clk),
+    .scan_en     (scan_en),
+    .rst_n       (rst_n),
+    .flush       (fifo_flush),
+    .push        (fifo_push),
+    .push_data   (bt_data),
+    .push_keep   (bt_keep),
+    .push_last   (bt_last),
+    .push_bad    (bt_bad),
+    .full        (fifo_full),
+    .pop         (fifo_pop),
+    .head_valid  (head_valid),
+    .head_data   (head_data),
+    .head_keep   (head_keep),
+    .head_last   (head_last),
+    .head_bad    (head_bad)
   );
 
   // ADDRESS OF THE FIRST BYTE
@@ -532,13 +557,20 @@ module zcp_lane (
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (hold_load) begin
-      hold_data <= head_data;
-      hold_end <= head_end;
-      hold_last <= head_last;
-      hold_bad <= head_bad;
-    end
+  logic hold_clk;
+
+  zcp_clock_gate u_hold_gate (
+    .clk     (clk),
+    .enable  (hold_load),
+    .scan_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_data <= head_data;
+    hold_end <= head_end;
+    hold_last <= head_last;
+    hold_bad <= head_bad;
   end
 
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -759,12 +791,19 @@ module zcp_lane (
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (word_take && !word_empty) begin
-      sw_data <= word_data;
-      sw_mask <= word_mask;
-      sw_addr <= {slot_pick, index_pick};
-    end
+  logic staging_clk;
+
+  zcp_clock_gate u_staging_gate (
+    .clk     (clk),
+    .enable  (word_take && !word_empty),
+    .scan_en (scan_en),
+    .gclk    (staging_clk)
+  );
+
+  always_ff @(posedge staging_clk) begin
+    sw_data <= word_data;
+    sw_mask <= word_mask;
+    sw_addr <= {slot_pick, index_pick};
   end
 
   // RECORD QUEUE
@@ -783,6 +822,9 @@ module zcp_lane (
       rec_first[opening_index] <= desc_vaddr[4:0];
       rec_new_page[opening_index] <= new_page;
     end
+  end
+
+  always_ff @(posedge gclk) begin
     if (pass_issue && pass_close) begin
       rec_last[open_index] <= seam_pass ? 5'd31 : close_offset;
     end
@@ -838,36 +880,63 @@ module zcp_lane (
   logic [4:0]  cm_first_offset;
   logic [4:0]  cm_last_offset;
 
+  logic commit_enable;
+  logic ppn_enable;
+  logic commit_clk;
+  logic ppn_clk;
+
+  assign commit_enable = rst_h_n && (cm_load || tail_fill);
+  assign ppn_enable = commit_enable && rec_new_page[commit_index];
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       cm_valid <= 1'b0;
+    end else if (!rst_h_n) begin
+      cm_valid <= 1'b0;
+    end else if (cm_load || (tail_write && sw_accept)) begin
+      cm_valid <= 1'b1;
+    end else if (cm_accept) begin
+      cm_valid <= 1'b0;
+    end
+  end
+
+  zcp_clock_gate u_commit_gate (
+    .clk     (clk),
+    .enable  (commit_enable),
+    .scan_en (scan_en),
+    .gclk    (commit_clk)
+  );
+
+  always_ff @(posedge commit_clk or negedge rst_n) begin
+    if (!rst_n) begin
       cm_slot <= '0;
       cm_len <= '0;
-      cm_ppn <= '0;
       cm_word <= '0;
       cm_first_offset <= '0;
       cm_last_offset <= '0;
       cm_ctx <= '0;
-    end else if (!rst_h_n) begin
-      cm_valid <= 1'b0;
     end else begin
-      if (cm_load || (tail_write && sw_accept)) begin
-        cm_valid <= 1'b1;
-      end else if (cm_accept) begin
-        cm_valid <= 1'b0;
-      end
+      cm_slot <= rec_slot[commit_index];
+      cm_len <= rec_len[commit_index];
+      cm_word <= rec_word[commit_index];
+      cm_first_offset <= rec_first[commit_index];
+      cm_last_offset <= rec_last[commit_index];
+      cm_ctx <= {stream_q, ctx_q};
+    end
+  end
 
-      if (cm_load || tail_fill) begin
-        cm_slot <= rec_slot[commit_index];
-        cm_len <= rec_len[commit_index];
-        cm_word <= rec_word[commit_index];
-        cm_first_offset <= rec_first[commit_index];
-        cm_last_offset <= rec_last[commit_index];
-        cm_ctx <= {stream_q, ctx_q};
-        if (rec_new_page[commit_index]) begin
-          cm_ppn <= page_ppn[page_pop_ptr[0]];
-        end
-      end
+  zcp_clock_gate u_ppn_gate (
+    .clk     (clk),
+    .enable  (ppn_enable),
+    .scan_en (scan_en),
+    .gclk    (ppn_clk)
+  );
+
+  always_ff @(posedge ppn_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cm_ppn <= '0;
+    end else begin
+      cm_ppn <= page_ppn[page_pop_ptr[0]];
     end
   end
 
@@ -907,11 +976,31 @@ module zcp_lane (
   assign xl_fault = xl_answer && xl_rsp_fault;
   assign xl_req_stream = stream_q;
 
+  logic request_enable;
+  logic request_clk;
+
+  assign request_enable = xl_start && !finish;
+
+  zcp_clock_gate u_request_gate (
+    .clk     (clk),
+    .enable  (request_enable),
+    .scan_en (scan_en),
+    .gclk    (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      xl_req_vpn <= '0;
+      xl_req_epoch <= '0;
+    end else begin
+      xl_req_vpn <= page_vpn[page_xl_ptr[0]];
+      xl_req_epoch <= xl_req_epoch + 1'b1;
+    end
+  end
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       xl_req_valid <= 1'b0;
-      xl_req_vpn <= '0;
-      xl_req_epoch <= '0;
       xl_open <= 1'b0;
     end else if (finish) begin
       xl_req_valid <= 1'b0;
@@ -919,8 +1008,6 @@ module zcp_lane (
     end else begin
       if (xl_start) begin
         xl_req_valid <= 1'b1;
-        xl_req_vpn <= page_vpn[page_xl_ptr[0]];
-        xl_req_epoch <= xl_req_epoch + 1'b1;
       end else if (xl_accept) begin
         xl_req_valid <= 1'b0;
       end
@@ -932,12 +1019,28 @@ module zcp_lane (
     end
   end
 
+  logic [PAGES-1:0] ppn_store_enable;
+
   always_ff @(posedge gclk) begin
     if (opening && new_page) begin
       page_vpn[page_push_ptr[0]] <= desc_vaddr[30:12];
     end
-    if (xl_answer && !xl_rsp_fault) begin
-      page_ppn[page_xl_ptr[0]] <= xl_rsp_ppn;
+  end
+
+  for (genvar page = 0; page < PAGES; page++) begin : g_page
+    logic ppn_store_clk;
+
+    assign ppn_store_enable[page] = xl_answer && !xl_rsp_fault && (page_xl_ptr[0] == 1'(page));
+
+    zcp_clock_gate u_ppn_store_gate (
+      .clk     (clk),
+      .enable  (ppn_store_enable[page]),
+      .scan_en (scan_en),
+      .gclk    (ppn_store_clk)
+    );
+
+    always_ff @(posedge ppn_store_clk) begin
+      page_ppn[page] <= xl_rsp_ppn;
     end
   end
 
@@ -1077,19 +1180,37 @@ module zcp_lane (
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  logic final_enable;
+  logic final_clk;
+
+  assign final_enable = rst_h_n && packet_end;
+
+  zcp_clock_gate u_final_gate (
+    .clk     (clk),
+    .enable  (final_enable),
+    .scan_en (scan_en),
+    .gclk    (final_clk)
+  );
+
+  always_ff @(posedge final_clk or negedge rst_n) begin
     if (!rst_n) begin
-      hs_valid <= 1'b0;
       hs_code <= 3'(zcp_pkg::DROP_NONE);
       hs_ctx <= '0;
       hs_pid <= '0;
+    end else begin
+      hs_code <= drop_code;
+      hs_ctx <= {stream_q, ctx_q};
+      hs_pid <= pid_q;
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      hs_valid <= 1'b0;
     end else if (!rst_h_n) begin
       hs_valid <= 1'b0;
     end else if (packet_end) begin
       hs_valid <= final_load;
-      hs_code <= drop_code;
-      hs_ctx <= {stream_q, ctx_q};
-      hs_pid <= pid_q;
     end else if (hs_wait && cm_accept) begin
       hs_valid <= 1'b1;
     end else if (hs_done) begin
@@ -1098,5 +1219,20 @@ module zcp_lane (
   end
 
   assign hs_reason = {1'b0, hs_code};
+
+  // GATES BESIDE THE LANE GATE
+  // These gates hang on clk rather than behind gclk, so each enable must
+  // imply the lane gate's.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!dsp_valid || gate_enable);
+      assert (!hold_load || gate_enable);
+      assert (!(word_take && !word_empty) || gate_enable);
+      assert (!commit_enable || gate_enable);
+      assert (!request_enable || gate_enable);
+      assert (!(|ppn_store_enable) || gate_enable);
+      assert (!final_enable || gate_enable);
+    end
+  end
 
 endmodule

@@ -3,6 +3,8 @@ module zcp_lane_fifo #(
   parameter int DEPTH = 48
 ) (
   input  logic         clk,
+  input  logic         ungated_clk,
+  input  logic         scan_en,
   input  logic         rst_n,
   input  logic         flush,
   input  logic         push,
@@ -40,12 +42,23 @@ module zcp_lane_fifo #(
   assign do_pop = pop && head_valid;
 
   // STORAGE
-  // Entries have no reset because only counted entries are read.
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < DEPTH; slot++) begin
-      if (do_push && (write_ptr == PTR_W'(slot))) begin
-        entry[slot] <= {push_bad, push_last, push_keep, push_data};
-      end
+  // Each entry has its own clock gate on the lane's ungated clock, beside the
+  // lane's gate rather than behind it, so the entry registers see one gate
+  // delay. A push needs the lane's gate open, so the entries load exactly as
+  // they would behind it. Entries have no reset because only counted entries
+  // are read.
+  logic [DEPTH-1:0] entry_clk;
+
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
+    zcp_clock_gate u_gate (
+      .clk     (ungated_clk),
+      .enable  (do_push && (write_ptr == PTR_W'(slot))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk[slot])
+    );
+
+    always_ff @(posedge entry_clk[slot]) begin
+      entry[slot] <= {push_bad, push_last, push_keep, push_data};
     end
   end
 

@@ -8,6 +8,7 @@ module zcp_parser
   input  logic                 rst_n,
   input  logic                 h_tick,
   input  logic                 rst_h_n,
+  input  logic                 scan_en,
 
   // INGRESS
   input  logic                 in_valid,
@@ -598,31 +599,40 @@ module zcp_parser
   assign write_fire = b_follow && route_write && !rw_valid && !cfg_busy && !h_tick && b_keep[15];
 
   // DECODE STAGE LOAD
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      b_data <= in_data;
-      b_keep <= in_keep;
-      b_last <= in_last;
-      b_bad <= in_user[1];
-      rec_stream <= beat_stream;
-      rec_extended <= at_second;
-      rec_pid <= pid_low;
-      rec_leader <= next_leader;
-      rec_pid_zero <= pid_zero;
-      rec_pid_high_zero <= pid_high_zero;
-      rec_payload <= next_payload;
-      rec_fresh <= fresh_equal;
-      if (at_second) begin
-        rec_write <= 1'b0;
-        rec_format <= pending_other;
-        rec_early_drop <= pending_other || !cfg_enable[beat_stream];
-        rec_block <= pending_block;
-      end else begin
-        rec_write <= head_write;
-        rec_format <= head_other || (head_extended && in_last);
-        rec_early_drop <= head_other || (head_extended && in_last) || !cfg_enable[beat_stream];
-        rec_block <= head_block;
-      end
+  // The gate follows accept, which carries the decision through in_ready, so
+  // its enable is one of the longer paths into a gate.
+  logic decode_clk;
+
+  zcp_clock_gate u_decode_gate (
+    .clk     (clk),
+    .enable  (accept),
+    .scan_en (scan_en),
+    .gclk    (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk) begin
+    b_data <= in_data;
+    b_keep <= in_keep;
+    b_last <= in_last;
+    b_bad <= in_user[1];
+    rec_stream <= beat_stream;
+    rec_extended <= at_second;
+    rec_pid <= pid_low;
+    rec_leader <= next_leader;
+    rec_pid_zero <= pid_zero;
+    rec_pid_high_zero <= pid_high_zero;
+    rec_payload <= next_payload;
+    rec_fresh <= fresh_equal;
+    if (at_second) begin
+      rec_write <= 1'b0;
+      rec_format <= pending_other;
+      rec_early_drop <= pending_other || !cfg_enable[beat_stream];
+      rec_block <= pending_block;
+    end else begin
+      rec_write <= head_write;
+      rec_format <= head_other || (head_extended && in_last);
+      rec_early_drop <= head_other || (head_extended && in_last) || !cfg_enable[beat_stream];
+      rec_block <= head_block;
     end
   end
 
@@ -730,15 +740,22 @@ module zcp_parser
 
   // Beat 0 is copied whenever it waits at the ingress, since it stays
   // there until accepted and the copy is read only at beat 1.
-  always_ff @(posedge clk) begin
-    if (at_first) begin
-      pending_stream <= in_user[0];
-      pending_leader <= head_leader;
-      pending_payload <= head_payload;
-      pending_other <= head_other;
-      pending_fresh <= fresh_equal;
-      pending_block <= head_block;
-    end
+  logic pending_clk;
+
+  zcp_clock_gate u_pending_gate (
+    .clk     (clk),
+    .enable  (at_first),
+    .scan_en (scan_en),
+    .gclk    (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_stream <= in_user[0];
+    pending_leader <= head_leader;
+    pending_payload <= head_payload;
+    pending_other <= head_other;
+    pending_fresh <= fresh_equal;
+    pending_block <= head_block;
   end
 
   // SLOT UPDATES
@@ -804,15 +821,24 @@ module zcp_parser
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fill_valid) begin
-      slot_block[fill_index] <= fill_block;
-      slot_short[fill_index] <= (fill_block[63:16] == 48'd0);
-      slot_context[fill_index] <= fill_context;
-      slot_count[fill_index] <= fill_index[1] ? cfg_packet_count[25:13] : cfg_packet_count[12:0];
-      slot_trailer_id[fill_index] <= config_trailer_id[fill_index[1]];
-      slot_buffer[fill_index] <= fill_index[1] ? cfg_buffer_base[61:31] : cfg_buffer_base[30:0];
-      slot_chunk[fill_index] <= fill_index[1] ? cfg_chunk_base[61:31] : cfg_chunk_base[30:0];
+  for (genvar index = 0; index < 4; index++) begin : g_slot
+    logic slot_clk;
+
+    zcp_clock_gate u_slot_gate (
+      .clk     (clk),
+      .enable  (fill_valid && (fill_index == 2'(index))),
+      .scan_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_block[index] <= fill_block;
+      slot_short[index] <= (fill_block[63:16] == 48'd0);
+      slot_context[index] <= fill_context;
+      slot_count[index] <= (index >= 2) ? cfg_packet_count[25:13] : cfg_packet_count[12:0];
+      slot_trailer_id[index] <= config_trailer_id[index / 2];
+      slot_buffer[index] <= (index >= 2) ? cfg_buffer_base[61:31] : cfg_buffer_base[30:0];
+      slot_chunk[index] <= (index >= 2) ? cfg_chunk_base[61:31] : cfg_chunk_base[30:0];
     end
   end
 
@@ -871,12 +897,19 @@ module zcp_parser
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_fire) begin
-      rw_addr <= {b_data[7:0], b_data[15:8]};
-      for (int k = 0; k < 8; k++) begin
-        rw_data[63 - 8*k -: 8] <= b_data[64 + 8*k +: 8];
-      end
+  logic write_clk;
+
+  zcp_clock_gate u_write_gate (
+    .clk     (clk),
+    .enable  (write_fire),
+    .scan_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    rw_addr <= {b_data[7:0], b_data[15:8]};
+    for (int k = 0; k < 8; k++) begin
+      rw_data[63 - 8*k -: 8] <= b_data[64 + 8*k +: 8];
     end
   end
 
@@ -956,8 +989,20 @@ module zcp_parser
 
   always_ff @(posedge clk) begin
     stage_word <= pk_word;
-    if (stage_valid) begin
-      pk_store[pk_write_index] <= stage_word;
+  end
+
+  for (genvar index = 0; index < PK_DEPTH; index++) begin : g_pk_store
+    logic store_clk;
+
+    zcp_clock_gate u_store_gate (
+      .clk     (clk),
+      .enable  (stage_valid && (pk_write_index == 2'(index))),
+      .scan_en (scan_en),
+      .gclk    (store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
+      pk_store[index] <= stage_word;
     end
   end
 
@@ -1014,10 +1059,17 @@ module zcp_parser
 
   // The word registers follow the queue head whenever they may change, full
   // or not, which keeps the fill count off their enables.
-  always_ff @(posedge clk) begin
-    if (h_tick && (!pk_valid || pk_ready)) begin
-      {pk_op, pk_ctx, pk_pid, pk_lane, pk_reason, pk_block, pk_count} <= pk_store[pk_read_index];
-    end
+  logic pk_clk;
+
+  zcp_clock_gate u_pk_gate (
+    .clk     (clk),
+    .enable  (h_tick && (!pk_valid || pk_ready)),
+    .scan_en (scan_en),
+    .gclk    (pk_clk)
+  );
+
+  always_ff @(posedge pk_clk) begin
+    {pk_op, pk_ctx, pk_pid, pk_lane, pk_reason, pk_block, pk_count} <= pk_store[pk_read_index];
   end
 
   // GUARD UPDATES
@@ -1071,18 +1123,25 @@ module zcp_parser
 
   // The stage takes the decode beat whenever it is free, so that only its
   // valid flag waits for the decision.
-  always_ff @(posedge clk) begin
-    if (c_free) begin
-      c_data <= b_data;
-      c_last <= b_last;
-      c_bad <= b_last && b_bad;
-      if (b_decision) begin
-        c_keep <= b_keep & (rec_extended ? 16'hFFF0 : 16'hFF00);
-        c_lane <= lane_pick;
-      end else begin
-        c_keep <= b_keep;
-        c_lane <= route_lane_pick;
-      end
+  logic c_clk;
+
+  zcp_clock_gate u_c_gate (
+    .clk     (clk),
+    .enable  (c_free),
+    .scan_en (scan_en),
+    .gclk    (c_clk)
+  );
+
+  always_ff @(posedge c_clk) begin
+    c_data <= b_data;
+    c_last <= b_last;
+    c_bad <= b_last && b_bad;
+    if (b_decision) begin
+      c_keep <= b_keep & (rec_extended ? 16'hFFF0 : 16'hFF00);
+      c_lane <= lane_pick;
+    end else begin
+      c_keep <= b_keep;
+      c_lane <= route_lane_pick;
     end
   end
 
@@ -1096,14 +1155,21 @@ module zcp_parser
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (c_move && !out_load) begin
-      skid_data <= c_data;
-      skid_keep <= c_keep;
-      skid_last <= c_last;
-      skid_bad <= c_bad;
-      skid_lane <= c_lane;
-    end
+  logic skid_clk;
+
+  zcp_clock_gate u_skid_gate (
+    .clk     (clk),
+    .enable  (c_move && !out_load),
+    .scan_en (scan_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= c_data;
+    skid_keep <= c_keep;
+    skid_last <= c_last;
+    skid_bad <= c_bad;
+    skid_lane <= c_lane;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1116,19 +1182,26 @@ module zcp_parser
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      if (skid_valid) begin
-        bt_data <= skid_data;
-        bt_keep <= skid_keep;
-        bt_last <= skid_last;
-        bt_bad <= skid_bad;
-      end else begin
-        bt_data <= c_data;
-        bt_keep <= c_keep;
-        bt_last <= c_last;
-        bt_bad <= c_bad;
-      end
+  logic out_clk;
+
+  zcp_clock_gate u_out_gate (
+    .clk     (clk),
+    .enable  (out_load),
+    .scan_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (skid_valid) begin
+      bt_data <= skid_data;
+      bt_keep <= skid_keep;
+      bt_last <= skid_last;
+      bt_bad <= skid_bad;
+    end else begin
+      bt_data <= c_data;
+      bt_keep <= c_keep;
+      bt_last <= c_last;
+      bt_bad <= c_bad;
     end
   end
 

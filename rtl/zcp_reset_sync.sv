@@ -66,6 +66,11 @@ module zcp_reset_sync #(
   end
 
   // Scan shifts with the reset pin alone, so no chain flop resets the others.
-  assign rst_n = test_mode ? por_n : rst_reg;
+  zcp_reset_mux u_bypass (
+    .rst0_n (rst_reg),
+    .rst1_n (por_n),
+    .sel    (test_mode),
+    .rst_n  (rst_n)
+  );
 
 endmodule
