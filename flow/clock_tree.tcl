@@ -114,20 +114,11 @@ set register_net [add_clock_cell $tree_buffer clk_register_root $net $root_x [ex
 move_loads $register_pins $register_net
 
 # GATES
-# The clk gates stand up to 1 mm from the root. Hung on the trunk, their wire slowed the
-# divider flops' clock pins to 160 ps at the typical corner, and the gates' own to the
-# same, where sign-off allows 150. They hang on an inverter of their own at the root,
-# and each gate gets another beside it. Buffers there put four stages in front of the
-# lanes' gates, whose trees are the deepest of clk.
-set gate_root_net [add_clock_cell $tree_inverter clk_gate_root $net $root_x [expr {$root_y - 2 * $row_height}]]
-set index 0
-foreach iterm $gate_pins {
-  lassign [[$iterm getInst] getLocation] x y
-  set gate_net [add_clock_cell $forward_inverter clk_gate_$index $gate_root_net \
-    [expr {double($x) / $dbu}] [expr {double($y) / $dbu + $row_height}]]
-  move_loads [list $iterm] $gate_net
-  incr index
-}
+# The clk gates, a hundred of them with the beat buffers' entries, hang on a buffer of
+# their own at the root, and the builder grows a tree to their clock pins. Each gate
+# is a tap below, whose tree the builder grows as well.
+set gate_root_net [add_clock_cell $tree_buffer clk_gate_root $net $root_x [expr {$root_y - 2 * $row_height}]]
+move_loads $gate_pins $gate_root_net
 puts "clock tree: trunk of $stages inverters, with [llength $root_pins] divider and mux pins,\
   the branch of [llength $register_pins] clk registers and [llength $gate_pins] gates at the root"
 
@@ -165,6 +156,7 @@ foreach net $taps {
   if {[llength $loads] == 1 && [string match $clock_gate_pattern [lindex $loads 0]] && $net ni $gate_nets} continue
   lappend tree_nets $net
 }
+lappend tree_nets $gate_root_net
 set_cts_config -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_size $cts_sink_cluster
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -apply_ndr none {*}$cts_tool_options
 

@@ -13,6 +13,7 @@ set notch_x 1802.74                ;# inner corner of the L, um
 set notch_y 1653.76
 set core_utilization 0.56
 set utilization_tolerance 0.015
+set utilization_min 0.45           ;# a recovered netlist fills less of the frozen outline
 set utilization_placed_max 0.70
 set core_margin_x 10.12            ;# 22 sites
 set core_margin_y 10.88            ;# 4 rows

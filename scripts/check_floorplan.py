@@ -174,12 +174,13 @@ def check(design, sizes, s, plan, report):
     core_area = polygon_area(core) / units / units
     if plan:
         start = plan["utilization"]
-        ok = abs(start - s["core_utilization"]) <= s["utilization_tolerance"]
+        high = s["core_utilization"] + s["utilization_tolerance"]
+        ok = s["utilization_min"] <= start <= high
         report.result("utilization", ok, f"outline gives {100 * start:.1f}% on the synthesized area "
-                      f"(target {100 * s['core_utilization']:.0f} +- {100 * s['utilization_tolerance']:.1f}%)")
+                      f"(allowed {100 * s['utilization_min']:.1f} to {100 * high:.1f}%)")
     if cells:
         utilization = (cell_area + macro_area) / core_area
-        low = s["core_utilization"] - s["utilization_tolerance"]
+        low = s["utilization_min"]
         ok = low <= utilization <= s["utilization_placed_max"]
         report.result("utilization", ok, f"{100 * utilization:.1f}% of the L's core ({core_area / 1e6:.3f} mm2), "
                       f"allowed {100 * low:.1f} to {100 * s['utilization_placed_max']:.0f}%")

@@ -279,9 +279,10 @@ def main():
         least = stack_height + s["south_strip"] + 2 * s["core_margin_y"] + s["macro_channel"]
         if outline["height"] < least:
             problems.append(f"the outline is {outline['height']:.1f} um high and the macro stack needs {least:.1f}")
-    if abs(outline["utilization"] - s["core_utilization"]) > s["utilization_tolerance"]:
+    high = s["core_utilization"] + s["utilization_tolerance"]
+    if not s["utilization_min"] <= outline["utilization"] <= high:
         problems.append(f"the netlist fills {100 * outline['utilization']:.1f}% of the frozen L core, "
-                        f"against {100 * s['core_utilization']:.0f} +- {100 * s['utilization_tolerance']:.1f}%")
+                        f"against {100 * s['utilization_min']:.1f} to {100 * high:.1f}%")
     slots, by_unit = place_macros(outline, sizes, blocks, s)
     master_of = dict(blocks)
     macro_problems, boxes = check_macros(outline, sizes, slots, master_of, s)
