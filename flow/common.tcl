@@ -676,24 +676,28 @@ proc repair_timing_holding_test_trees {args} {
 
 # Double spacing left the worst of these nets with coupling at up to 0.56 of their
 # capacitance, on long met1 runs beside crossing and parallel signals. Each gets
-# wider spacing, and one that spans more than quiet_span_min runs on met3 and met4,
-# where the spacing rule pays most.
+# wider spacing, and one that spans more than quiet_span_min runs on met3 and met4.
+# A net that spans more than quiet_span_long takes the low rule (quiet_low_spacing)
+# on met1 and met2 from its first route. These long nets run beside the buses in the
+# SRAMs' channels, where the router kept three times the spacing on met3 and met4 and
+# still left a bus wire on each side at the edge of the rule (0.57 of the supply in
+# full15). A net that has the low rule, from here or from the ECO, keeps it.
 proc protect_quiet_nets {} {
-  global quiet_spacing quiet_layers quiet_span_min
+  global quiet_spacing quiet_layers quiet_span_min quiet_span_long \
+    quiet_low_spacing quiet_low_width quiet_low_layers
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   if {[$block findNonDefaultRule quiet_spacing] eq "NULL"} {
     create_ndr -name quiet_spacing -spacing $quiet_spacing -width *1
   }
+  if {[$block findNonDefaultRule quiet_low_spacing] eq "NULL"} {
+    create_ndr -name quiet_low_spacing -spacing $quiet_low_spacing -width $quiet_low_width
+  }
   set spaced 0
   set lifted {}
+  set lowered {}
   foreach net [quiet_nets] {
     if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    set rule [$net getNonDefaultRule]
-    set rule_name [expr {$rule eq "NULL" ? "" : [$rule getName]}]
-    if {$rule_name ni {quiet_wide_spacing quiet_widest_spacing quiet_low_spacing}} {
-      assign_ndr -ndr quiet_spacing -net [$net getName]
-    }
     incr spaced
     set xs {}
     set ys {}
@@ -711,14 +715,32 @@ proc protect_quiet_nets {} {
     }
     set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
       [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
-    if {$span > $quiet_span_min && $rule_name ne "quiet_low_spacing"} {
+    set rule [$net getNonDefaultRule]
+    set rule_name [expr {$rule eq "NULL" ? "" : [$rule getName]}]
+    if {$rule_name eq "quiet_low_spacing" || $span > $quiet_span_long} {
+      assign_ndr -ndr quiet_low_spacing -net [$net getName]
+      lappend lowered [get_nets [$net getName]]
+      continue
+    }
+    if {$rule_name ni {quiet_wide_spacing quiet_widest_spacing}} {
+      assign_ndr -ndr quiet_spacing -net [$net getName]
+    }
+    if {$span > $quiet_span_min} {
       lappend lifted [get_nets [$net getName]]
     }
   }
   if {[llength $lifted]} {
     set_net_routing -layers $quiet_layers $lifted
   }
-  puts "quiet nets: $spaced spaced, [llength $lifted] of them kept on $quiet_layers"
+  if {[llength $lowered]} {
+    set_net_routing -layers $quiet_low_layers $lowered
+  }
+  puts "quiet nets: $spaced spaced, [llength $lifted] of them kept on $quiet_layers, [llength $lowered] on $quiet_low_layers"
+}
+
+# Quiet net names for the router's -first_nets
+proc quiet_net_names {} {
+  lmap net [quiet_nets] {$net getName}
 }
 
 # VIA RESISTANCE

@@ -56,7 +56,11 @@ set coupling_script [file join [file dirname [info script]] .. scripts coupling_
 set extract_script [file join [file dirname [info script]] extract_rc.tcl]
 create_ndr -name quiet_wide_spacing -spacing $quiet_wide_spacing -width *1
 create_ndr -name quiet_widest_spacing -spacing $quiet_widest_spacing -width *1
-create_ndr -name quiet_low_spacing -spacing $quiet_widest_spacing -width *1
+
+# The route stages made the low rule for the long quiet nets, and the database keeps it.
+if {[$block findNonDefaultRule quiet_low_spacing] eq "NULL"} {
+  create_ndr -name quiet_low_spacing -spacing $quiet_low_spacing -width $quiet_low_width
+}
 set widened {}
 proc quiet_nets_over {stage round ceiling} {
   global results reports coupling_script extract_script
@@ -87,15 +91,16 @@ proc quiet_nets_over {stage round ceiling} {
 
 # Called between global_route -start_incremental and -end_incremental. Between the
 # timing rounds (lower 1), a net that is still over with a wider rule moves to met1 and
-# met2 with the widest spacing (rule quiet_low_spacing), and stays there: if it is over
-# again it is routed there again. These nets run along the channels between the SRAMs,
-# where the router writes a wire whose spacing it cannot keep as TAPER, at the default
-# spacing. There ten times the spacing raised a net from 0.34 to 0.41 (full11), where
-# met1 and met2 took two of three such nets below 0.30 (closure_07). Met1 and met2 are
-# less than half as thick as met3 and met4, so a side wire couples less at equal
-# spacing. On full14's layout, net121194 read 0.365 at min RC with the widest spacing
-# on met3 and met4, 0.408 at double width there, and 0.305 with the widest spacing on
-# met1 and met2, against 0.338 with the wide spacing there (runs/closure_10).
+# met2 with the low rule (quiet_low_spacing), as the long nets do from the first route,
+# and stays there: if it is over again it is routed there again. These nets run along
+# the channels between the SRAMs, where the router writes a wire whose spacing it
+# cannot keep as TAPER, at the default spacing. There ten times the spacing raised a
+# net from 0.34 to 0.41 (full11), where met1 and met2 took two of three such nets
+# below 0.30 (closure_07). Met1 and met2 are less than half as thick as met3 and met4,
+# so a side wire couples less at equal spacing. On full14's layout, net121194 read
+# 0.365 at min RC with the widest spacing on met3 and met4, 0.408 at double width
+# there, and 0.305 with the widest spacing on met1 and met2, against 0.338 with the
+# wide spacing there (runs/closure_10).
 proc widen_quiet_nets {names {lower 0}} {
   global block widened quiet_layers quiet_low_layers
   foreach name $names {

@@ -114,9 +114,12 @@ set clock_latency_max_divided 5.0
 set quiet_spacing {li1:met2 *2 met3:met5 *3}
 set quiet_layers met3-met4
 set quiet_span_min 25.0            ;# um, half perimeter above which a net leaves met1 and met2
+set quiet_span_long 150.0          ;# um, half perimeter above which a net keeps to met1 and met2
 set quiet_wide_spacing {li1:met2 *3 met3:met5 *6}
 set quiet_widest_spacing {li1:met2 *4 met3:met5 *10}
-set quiet_low_layers met1-met2       ;# for a net still over with a wider rule after the timing rounds
+set quiet_low_layers met1-met2       ;# for the long nets, and for a net still over after the timing rounds
+set quiet_low_spacing {li1:met2 *6 met3:met5 *10}
+set quiet_low_width {li1:met2 *2 met3:met5 *1}
 set quiet_repair_ceiling 0.27      ;# coupling share; the 0.33 allowed less drift in the timing rounds
 set quiet_repair_rounds 4
 set quiet_round_ceiling 0.30       ;# after the timing rounds, for the fill and the last reroutes
