@@ -111,9 +111,10 @@ clean:
 
 SIGNOFF_CONFIG := signoff/oswego_zcp.toml
 SIGNOFF_DIR := $(BUILD)/signoff
-# The routing check's tool holds the whole layout, 25 GB for each of its two strips,
-# and was killed for memory beside the other checks at 8 jobs on a 47 GB machine.
-SIGNOFF_JOBS ?= 3
+# The routing check's tool holds the whole layout, 25 to 26 GB for each strip, and
+# was killed for memory beside DRC at three jobs on a 47 GB machine (full15). Two
+# jobs leave room for it and one other check.
+SIGNOFF_JOBS ?= 2
 ROUTE_LOG := $(PNR_LOGS)/eco.log
 
 .PHONY: function-check early-check route-check route-check-fails ci ci-steps signoff model

@@ -73,3 +73,15 @@ reason = "bits 11:1 of a page-table entry are not used, and every read is one be
 [[timing.macro_pin]]
 name = ["*/u_macro/addr0", "*/u_macro/addr1", "*/u_macro/wmask0"]
 reason = "the SRAM views limit these pins to 0.04 ns of slew, which no cell of the kit drives; the SDC's limit of 0.75 ns applies"
+
+# GOALS OF RELEASE 1.2
+# Power and area recovery against release 1.1 (354.4 mW, 1.707e6 um2), with the
+# outline, the SRAMs and their places, the lanes and the ingress rate unchanged.
+
+[[goal]]
+figure = "power_mw"
+max = 290
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1540000
