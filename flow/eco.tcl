@@ -145,6 +145,70 @@ proc repair_quiet_coupling {stage ceiling rounds} {
 }
 repair_quiet_coupling before $quiet_repair_ceiling $quiet_repair_rounds
 
+# LONG QUIET LINES
+# A quiet net on met1 and met2 can detour far round the congestion there. One reset
+# line between two buffers 0.59 mm apart ran 1.92 mm and read 0.92 ns of slew at ss on
+# sign-off's extraction, against 0.75 (first 1.2 layout), where the flow's own
+# extraction kept it under the limit. A low-rule net whose route is longer than
+# quiet_low_wire_max gets a buffer of the driver's kind halfway, with the same rule on
+# both halves.
+proc split_long_quiet_lines {} {
+  global block quiet_low_wire_max quiet_low_layers
+  set dbu [$block getDbUnitsPerMicron]
+  set split 0
+  foreach net [quiet_nets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ne "quiet_low_spacing" || [$net getWire] eq "NULL"} continue
+    if {[[$net getWire] getLength] <= $quiet_low_wire_max * $dbu} continue
+    set loads {}
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq {} || ![llength $loads]} continue
+    lassign [$driver getLocation] x1 y1
+    set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
+    set x2 [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y2 [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set name [$net getName]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set buffer [odb::dbInst_create $block [$driver getMaster] ${name}_split]
+    set half [odb::dbNet_create $block ${name}_split_out]
+    [lindex [lmap iterm [$buffer getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set iterm
+    }] 0] connect $net
+    [lindex [lmap iterm [$buffer getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set iterm
+    }] 0] connect $half
+    $buffer setLocation [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
+    $buffer setPlacementStatus PLACED
+    foreach iterm $loads {
+      set load [$iterm getInst]
+      set load_held [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $half
+      $load setDoNotTouch $load_held
+    }
+    odb::dbWire_destroy [$net getWire]
+    assign_ndr -ndr quiet_low_spacing -net [$half getName]
+    set_net_routing -layers $quiet_low_layers [get_nets [list $name [$half getName]]]
+    $net setDoNotTouch $held
+    $half setDoNotTouch $held
+    $buffer setDoNotTouch [$driver isDoNotTouch]
+    incr split
+  }
+  puts "eco: $split long quiet lines split"
+}
+
 # ROUNDS
 # A round repairs on the extracted routes, legalizes the new and resized cells with
 # the rest locked, routes their nets again and repairs antennas. The first round also
@@ -171,6 +235,7 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     if {[file exists $edits]} {
       source $edits
     }
+    split_long_quiet_lines
     repair_design -slew_margin $slew_margin
     repair_timing_holding_test_trees -setup -setup_margin $eco_setup_margin
     repair_timing_holding_test_trees -hold -hold_margin $eco_hold_margin {*}$hold_repair_options

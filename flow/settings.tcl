@@ -101,7 +101,7 @@ set cts_root_buffer sky130_fd_sc_hd__clkinv_16
 set cts_sink_cluster 40
 set pad_cells {{sky130_fd_sc_hd__clkdlybuf4s50_2 1.2} {sky130_fd_sc_hd__clkdlybuf4s25_2 0.8} {sky130_fd_sc_hd__clkdlybuf4s18_2 0.6} {sky130_fd_sc_hd__clkbuf_8 0.3}}
 set balance_tolerance 0.15
-set balance_target_clk 3.97        ;# ns, placement estimate, latest window centre of a clk tap
+set balance_target_clk 3.92        ;# ns, placement estimate, latest window centre of a clk tap
 set balance_target_divided 4.20    ;# ns, the same for the clk_h and clk_q taps
 set balance_rounds 12
 set forward_buffer sky130_fd_sc_hd__clkbuf_8
@@ -120,6 +120,7 @@ set quiet_widest_spacing {li1:met2 *4 met3:met5 *10}
 set quiet_low_layers met1-met2       ;# for the long nets, and for a net still over after the timing rounds
 set quiet_low_spacing {li1:met2 *6 met3:met5 *10}
 set quiet_low_width {li1:met2 *2 met3:met5 *1}
+set quiet_low_wire_max 1400.0      ;# um of route on met1 and met2 before a buffer halfway
 set quiet_repair_ceiling 0.27      ;# coupling share; the 0.33 allowed less drift in the timing rounds
 set quiet_repair_rounds 4
 set quiet_round_ceiling 0.30       ;# after the timing rounds, for the fill and the last reroutes

@@ -42,23 +42,36 @@ module zcp_lane_fifo #(
   assign do_pop = pop && head_valid;
 
   // STORAGE
-  // Each entry has its own clock gate on the lane's ungated clock, beside the
-  // lane's gate rather than behind it, so the entry registers see one gate
-  // delay. A push needs the lane's gate open, so the entries load exactly as
-  // they would behind it. Entries have no reset because only counted entries
-  // are read.
-  logic [DEPTH-1:0] entry_clk;
+  // Each quarter of an entry has its own clock gate on the lane's ungated clock,
+  // beside the lane's gate rather than behind it, so the entry registers see one
+  // gate delay. A quarter rather than a whole entry, because placement spreads an
+  // entry's bits across the read mux, and a whole entry's gated tree reached 4.8 ns
+  // of insertion at ss. A push needs the lane's gate open, so the entries load
+  // exactly as they would behind it. Entries have no reset because only counted
+  // entries are read.
+  localparam int SLICES = 4;
+
+  logic [ENTRY_W-1:0] push_word;
+
+  assign push_word = {push_bad, push_last, push_keep, push_data};
 
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
-    zcp_clock_gate u_gate (
-      .clk     (ungated_clk),
-      .enable  (do_push && (write_ptr == PTR_W'(slot))),
-      .scan_en (scan_en),
-      .gclk    (entry_clk[slot])
-    );
+    for (genvar part = 0; part < SLICES; part++) begin : g_slice
+      localparam int LOW = part * ENTRY_W / SLICES;
+      localparam int HIGH = (part + 1) * ENTRY_W / SLICES - 1;
 
-    always_ff @(posedge entry_clk[slot]) begin
-      entry[slot] <= {push_bad, push_last, push_keep, push_data};
+      logic slice_clk;
+
+      zcp_clock_gate u_gate (
+        .clk     (ungated_clk),
+        .enable  (do_push && (write_ptr == PTR_W'(slot))),
+        .scan_en (scan_en),
+        .gclk    (slice_clk)
+      );
+
+      always_ff @(posedge slice_clk) begin
+        entry[slot][HIGH:LOW] <= push_word[HIGH:LOW];
+      end
     end
   end
 
