@@ -112,3 +112,88 @@ was eased.
      - A slot is reused while writes of the retired frame are outstanding, so late B responses are counted for the new frame.
      - Fixed in the plan before the RTL. Each stream has three contexts with their own burst counts. A retired context keeps its counts and event state until its lanes are empty and its last B response has arrived, while the new frame starts in another context.
      - ``placement`` run: a frame completed by a resend as the next leader arrives; ``model/frames.m``
+
+Clock gating
+------------
+
+Release 1.2 adds 156 clock gates on clk (``doc/plan.rst``, Clock gating). The
+changed plan was reviewed again by a reviewer who had no part in it and who
+read only the requirements, the plan and the gate wrapper. The reviewer's
+figures for cell delays were estimates. Each finding below has the run or
+test that decides it. Where the outcome says open, the release notes and the
+README list it.
+
+.. list-table:: Clock gating
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Outcome
+     - Test or run
+   * - G1
+     - high
+     - clk leaves at 3.74 to 4.01 ns at placement plus 0.43 to 0.55 ns from routing reach 4.17 to 4.56 ns against the 4.5 ns insertion limit.
+     - The gates hang beside the units' own gates and never behind them, and a gate takes the place of a tree level at the root. The insertion is measured on sign-off's extraction of the 1.2 layout.
+     - ``make clock-report`` at ss with max RC and ff with min RC (``runs/recovery_02_gating.rst``)
+   * - G2
+     - high
+     - A gate's clock pin arrives 1 to 2 ns before the leaves, which comes off the enable's budget, and routing moves the leaves more than the gate pins. Enables with under 0.55 ns of slack at global route may fail at sign-off.
+     - The enable paths are timed as setup and hold checks at every gate by the flow's repairs and by sign-off. The lane's record and page-address gates, whose enables missed by up to 0.21 ns after global routing, were taken out. No registered enables were added.
+     - sign-off's slack check at every corner; gating paths of the 1.2 layout in ``runs/recovery_02_gating.rst``
+   * - G3
+     - high
+     - An enable that includes ``rst_h_n`` (lane commit and final-word gates) carries the reset tree's delay to a gate pin that is earlier than the leaves.
+     - The path from the clk_h reset synchronizer through its tree to these gates is a timed clk_h to clk path, so sign-off's setup check judges it. Not moved into a register.
+     - sign-off's slack check; ``make reset-report``
+   * - G4
+     - high
+     - A bank behind a gate whose enable includes ``rst_h_n`` is never cleared during a host reset, so a stale page could be committed after it.
+     - No change needed. The commit and final-word banks were never cleared by ``rst_h_n``; before gating they also held their value while it was low, and only ``cm_valid`` and ``hs_valid``, which stay ungated, are cleared. Every gate's enable is the bank's former load condition.
+     - ``reset_pcie`` run (a ``pcie_rst_n`` sweep over every phase of a lane's packet) with the release 1.1 cycle counts
+   * - G5
+     - medium
+     - An enable launched from a clk_h register into a clk gate is a crossing that the 0.6 ns crossing rule may count.
+     - The crossing rule is judged on register pairs. A gate's enable from clk_h (the lane's translated-page gates take the cache's answer) is a timed clk_h to clk path, as the plan says for gates. The crossing report does not list gate pins.
+     - sign-off's slack check; ``make crossing-report``
+   * - G6
+     - medium
+     - The hole map's clk_h gate may make a late branch, against the reason given for leaving clk_h banks ungated.
+     - That gate has been in the design since release 1.0 and its branch is measured with the rest of clk_h.
+     - ``make clock-report`` (clk_h skew) and ``make crossing-report``
+   * - G7
+     - medium
+     - Crossing pairs that include a gated clk register may fall outside 0.6 ns of their clk_h partners.
+     - The gated taps are balanced to the same clk target as the ungated ones, so they share one window.
+     - ``make crossing-report`` at both corners
+   * - G8
+     - medium
+     - Shift hold between scan flops behind different gates or domains may fail at ff, with thousands of such hops.
+     - Hold repair pads these paths as before. Chains are still stitched by location, not by clock group, and no lockup latches were added (open).
+     - sign-off's slack check in shift at ff; hold buffer counts in ``runs/recovery_02_gating.rst``
+   * - G9
+     - medium
+     - Capture (``test_mode`` = 1, ``scan_en`` = 0) and the fall of ``scan_en`` before the capture edge are timed in neither mode.
+     - Open. The modes are func and shift, as before; capture timing is not checked.
+     - none
+   * - G10
+     - medium
+     - A bank loaded from outside the lane (translated page numbers) could be written after the lane's gate has closed.
+     - The implication of every gate beside a unit's gate is an immediate assertion sampled on the ungated clock while the unit's reset is released, and every bench run checks it. No formal proof was run (open).
+     - all twelve bench runs; ``reset_pcie`` run
+   * - G11
+     - medium
+     - The gate cell's model and the readers of the sign-off checks may differ, and repair may resize a gate.
+     - Synthesis keeps every gate, and the layout's repairs leave the clock trees alone. Simulation uses the kit's model, as for the gates of release 1.1.
+     - sign-off's rtl, equiv and gatesim checks
+   * - G12
+     - low
+     - The plan does not say how gated leaves are balanced.
+     - The plan now says it: each gate's output is a tap with delay cells behind it, balanced to the clk target.
+     - ``flow/clock_tree.tcl`` log of the 1.2 layout
+   * - G13
+     - low
+     - The scan-shift simulation runs with every gate open, so a wrong enable or ``SCE`` connection would pass it.
+     - Open. No capture cycle was added to the scan-shift simulation.
+     - none

@@ -242,8 +242,9 @@ assertion in the RTL checks that implication in every simulation.
      - Banks
    * - each lane
      - clk
-     - 58
-     - the lane (1), beat buffer entries (48, 146 bits each), dispatch copy,
+     - 202
+     - the lane (1), beat buffer entries (48 entries of 146 bits, a gate for
+       each quarter entry), dispatch copy,
        hold, staging word, commit, commit page number, translated page
        numbers (2), request and final word
    * - parser
@@ -265,13 +266,19 @@ assertion in the RTL checks that implication in every simulation.
      - 1
      - the resend scan
    * - all
-     - clk 156, clk_h 1
-     - 157
+     - clk 444, clk_h 1
+     - 445
      -
 
-A beat buffer entry is written at most once per cycle, so at most one of a
-lane's 48 entry gates opens in a cycle. The banks of clk_h (write master
-queue, write data and skid, staging word) stay ungated. Gated, their trees
+A beat buffer entry is written at most once per cycle, so at most four of a
+lane's 192 entry gates open in a cycle. An entry's registers lie across the
+whole width of the buffer's read mux, because each bit sits with the same bit
+of the other entries. One gate per entry gave each a tree of six levels, and
+its registers arrived at up to 4.81 ns at ss with max RC. A gate for each
+quarter entry (36 or 37 registers) keeps those trees at two to four levels.
+
+The banks of clk_h (write master queue, write data and skid, staging word)
+stay ungated. Gated, their trees
 came out up to 0.5 ns later than the other clk_h leaves at placement, which
 the 0.6 ns skew limit of clk_h and its crossings with clk do not leave room
 for. The lane's record and page-address banks (13 and 19 bits) stay ungated
