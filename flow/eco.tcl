@@ -150,8 +150,9 @@ repair_quiet_coupling before $quiet_repair_ceiling $quiet_repair_rounds
 # line between two buffers 0.59 mm apart ran 1.92 mm and read 0.92 ns of slew at ss on
 # sign-off's extraction, against 0.75 (first 1.2 layout), where the flow's own
 # extraction kept it under the limit. A low-rule net whose route is longer than
-# quiet_low_wire_max gets a buffer of the driver's kind halfway, with the same rule on
-# both halves.
+# quiet_low_wire_max between a driver and one load gets a buffer of the driver's kind
+# halfway, with the same rule on both halves. A tree's top net is left alone: split,
+# it delayed the clk_h reset tree by 0.8 ns.
 proc split_long_quiet_lines {} {
   global block quiet_low_wire_max quiet_low_layers
   set dbu [$block getDbUnitsPerMicron]
@@ -169,7 +170,7 @@ proc split_long_quiet_lines {} {
         lappend loads $iterm
       }
     }
-    if {$driver eq {} || ![llength $loads]} continue
+    if {$driver eq {} || [llength $loads] != 1} continue
     lassign [$driver getLocation] x1 y1
     set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
     set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
@@ -207,6 +208,49 @@ proc split_long_quiet_lines {} {
     incr split
   }
   puts "eco: $split long quiet lines split"
+}
+
+# USEFUL SKEW
+# A register whose setup still fails after a round, while every path out of it keeps
+# at least 0.25 ns, moves behind a clock buffer at its leaf. The tree builder
+# leaves registers of one lane tree up to 0.36 ns apart, and the burst count of a
+# lane (four full adders after a compare) missed by 0.056 ns at ss on sign-off's
+# extraction where its outgoing paths kept 0.27 ns (first 1.2 layout).
+proc skew_failing_registers {} {
+  global block
+  set skew_buffer sky130_fd_sc_hd__clkbuf_2
+  set skew_out_slack 0.25
+  set dbu [$block getDbUnitsPerMicron]
+  set by_leaf {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+    set pin [get_property $path endpoint]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq "" || ![get_property $cell is_sequential]} continue
+    set out [get_pins -quiet -of_objects $cell -filter "direction == output"]
+    set out_slack 1e9
+    foreach q $out {
+      foreach p [find_timing_paths -from $q -path_delay max] {
+        set out_slack [expr {min($out_slack, [get_property $p slack])}]
+      }
+    }
+    if {$out_slack < $skew_out_slack} continue
+    set inst [$block findInst [get_full_name $cell]]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    dict lappend by_leaf [[$clock_pin getNet] getName] $clock_pin
+  }
+  set moved 0
+  set index 0
+  dict for {leaf pins} $by_leaf {
+    set pins [lsort -unique $pins]
+    lassign [[[lindex $pins 0] getInst] getLocation] x y
+    set net [add_clock_cell $skew_buffer clk_skew_$index [$block findNet $leaf] \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    move_loads $pins $net
+    incr moved [llength $pins]
+    incr index
+  }
+  puts "eco: $moved failing registers behind $index skew buffers"
 }
 
 # ROUNDS
@@ -253,6 +297,9 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
   } else {
     # A later round's buffers and routes can move a path that met, so setup and hold
     # are repaired again after them.
+    if {$round == 1} {
+      skew_failing_registers
+    }
     repair_design -slew_margin $slew_margin
     repair_timing_holding_test_trees -setup -setup_margin $eco_setup_margin
     repair_timing_holding_test_trees -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
