@@ -17,6 +17,11 @@ off by its release run. Its forwarded-clock latencies, GDS, drop and power
 are given below and marked full15; the other figures, where 1.1 was not
 measured again in the same way, are those of full7.
 
+Release 1.2, not yet signed off, draws 229.8 mW at the workload on its first
+layout (full16), against 354.4 mW for 1.1, or 459.6 mW for two copies against
+708.9 mW. Until 1.2 is signed off, the figures below and the hand-off views
+are those of release 1.1.
+
 Hand-off views
 --------------
 

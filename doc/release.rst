@@ -6,6 +6,24 @@ Oswego-ZCP is released as one flat hard block in sky130hd, 3004.26 by
 two placement lanes and 14 SRAM macros. Chip integration places it twice, once
 per camera port (``doc/integration.rst``).
 
+Release 1.2
+-----------
+
+Release 1.2 is the power and area recovery of 1.1: the same function, ports,
+clocks, outline, SRAMs and limits, with the register banks that load under an
+enable behind clock gates (``doc/plan.rst``, Clock gating). It is not
+released. Its layouts meet the two goals of ``signoff/oswego_zcp.toml``
+(229.8 mW and 1,511,505 um2 on full16, commit 5d72a3c), but the latest one
+(full16b, the ECO of 62ea1e7) misses setup, slew on three reset pins, clk's
+insertion and skew limits and the coupling bound, as ``signoff/pending`` and
+``runs/recovery_02_gating.rst`` say. No whole sign-off or release run was made
+on a 1.2 layout.
+
+The RTL changed for 1.2, so its freeze commit is the one that holds the gates
+(5d72a3c), and 1.1 is still rebuilt from a checkout of 6edae7d with its own
+flow. A 1.2 release needs one ``make signoff`` from a clean checkout that gives
+SIGNOFF PASS by itself, then the release run on that layout.
+
 Release 1.1
 -----------
 

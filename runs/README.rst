@@ -56,6 +56,12 @@ Records
   ECO, and the low-layer rule for a ``scan_en`` net over the coupling ceiling.
 * ``signoff_06_release11.rst``: full15, its sign-off and release runs, and the
   figures of release 1.1.
+* ``recovery_01_breakdown.rst``: power and area of release 1.1 by class and
+  unit, and the candidate recoveries ranked by what each saves.
+* ``recovery_02_gating.rst``: the clock gates of the enable banks, the
+  structures tried and dropped, the placement repair, and the 1.2 layouts.
+* ``recovery_03_quiet_routes.rst``: routing rules for the quiet nets from the
+  first route, the trials, and the repair's own coupling warning.
 
 Summary
 -------
@@ -284,6 +290,24 @@ tracks. DRC counts the router's violations. Area is the design area that the flo
      - 755
      - 0
      - 4,598,883
+   * - full16, ``make signoff`` of 5d72a3c, clock gates (``recovery_02``), stopped after the ECO
+     - synthesized, 75,741 cells, two lanes, 445 clock gates
+     - sign-off slack and electrical
+     - -0.280 (sign-off)
+     - n/a
+     - +0.063 (sign-off)
+     - not read
+     - 0 (router)
+     - 4,438,736
+   * - full16b, the ECO of 62ea1e7 on full16's routes (``recovery_02``)
+     - the same
+     - sign-off slack and electrical
+     - -0.175 (sign-off)
+     - n/a
+     - +0.057 (sign-off)
+     - not read
+     - 0 (router)
+     - 4,438,928
 
 The hold figure of the first two rows is the estimate after detailed routing, before
 the ECO stage existed in its present form. The throw-away netlist had four lanes and
