@@ -116,10 +116,11 @@ was eased.
 Clock gating
 ------------
 
-Release 1.2 adds 156 clock gates on clk (``doc/plan.rst``, Clock gating). The
-changed plan was reviewed again by a reviewer who had no part in it and who
-read only the requirements, the plan and the gate wrapper. The reviewer's
-figures for cell delays were estimates. Each finding below has the run or
+Release 1.2 adds clock gates on clk (``doc/plan.rst``, Clock gating; 156 when
+the plan was reviewed, 444 after the beat buffer gates were split by quarter
+entry). The changed plan was reviewed again from the requirements, the plan
+and the gate wrapper alone, and the review's figures for cell delays were
+estimates. Each finding below has the run or
 test that decides it. Where the outcome says open, the release notes and the
 README list it.
 
@@ -135,17 +136,17 @@ README list it.
    * - G1
      - high
      - clk leaves at 3.74 to 4.01 ns at placement plus 0.43 to 0.55 ns from routing reach 4.17 to 4.56 ns against the 4.5 ns insertion limit.
-     - The gates hang beside the units' own gates and never behind them, and a gate takes the place of a tree level at the root. The insertion is measured on sign-off's extraction of the 1.2 layout.
+     - Open. The gates hang beside the units' own gates and never behind them. One gate per beat buffer entry gave clk 4.809 ns at ss; a gate per quarter entry still gave 4.756 ns with 0.824 ns of skew on full16b, and the limit is not met.
      - ``make clock-report`` at ss with max RC and ff with min RC (``runs/recovery_02_gating.rst``)
    * - G2
      - high
      - A gate's clock pin arrives 1 to 2 ns before the leaves, which comes off the enable's budget, and routing moves the leaves more than the gate pins. Enables with under 0.55 ns of slack at global route may fail at sign-off.
-     - The enable paths are timed as setup and hold checks at every gate by the flow's repairs and by sign-off. The lane's record and page-address gates, whose enables missed by up to 0.21 ns after global routing, were taken out. No registered enables were added.
+     - The enable paths are timed as setup and hold checks at every gate by the flow's repairs and by sign-off. The lane's record and page-address gates, whose enables missed by up to 0.21 ns after global routing, were taken out. No registered enables were added. On full16b one of sign-off's three setup misses is at a gate, lane 1's final-word gate (-0.059 ns, see G3); open.
      - sign-off's slack check at every corner; gating paths of the 1.2 layout in ``runs/recovery_02_gating.rst``
    * - G3
      - high
      - An enable that includes ``rst_h_n`` (lane commit and final-word gates) carries the reset tree's delay to a gate pin that is earlier than the leaves.
-     - The path from the clk_h reset synchronizer through its tree to these gates is a timed clk_h to clk path, so sign-off's setup check judges it. Not moved into a register.
+     - Open. The path from the clk_h reset synchronizer through its tree to these gates is a timed clk_h to clk path, and on full16b sign-off's setup check fails it at lane 1's final-word gate by 0.059 ns. The enable was not moved into a register.
      - sign-off's slack check; ``make reset-report``
    * - G4
      - high

@@ -118,7 +118,7 @@ clock and coupling are those of full16b, on sign-off's extraction.
    "cell area, um2 (no taps)", "1,707,122", "1,511,505", "at most 1.54e6"
    "enable flops in synthesis", "23,179", "6,018", ""
    "clock gates", 4, 445, ""
-   "setup, ns (ss)", "+0.074", "-0.175 (3 ends)", "0"
+   "setup, ns (ss)", "+0.074", "-0.175 (3 ends, one a gate)", "0"
    "hold, ns", "+0.057", "+0.057", "0"
    "slew over 0.75 ns", 0, "3 pins, worst 0.812", "0"
    "clk insertion at ss, max RC", 4.445, 4.756, 4.5
@@ -151,6 +151,10 @@ buffer entries, which are now clocked only when written, and area by
   step moved 119 registers behind 33 clock buffers and brought the miss from
   -0.280 to -0.175 ns. A pipelined or restructured burst count, which the
   locked bench would have to accept with its cycle counts, was not tried.
+* **A gate enable.** The third setup miss of full16b is lane 1's final-word
+  gate (-0.059 ns), whose enable includes ``rst_h_n`` and so carries the
+  clk_h reset tree to a gate pin that arrives before the leaves (review
+  finding G3).
 * **Slew on reset lines.** Long reset lines on met1 and met2 under the low
   coupling rule read up to 0.812 ns at ss. Splitting single-load lines longer
   than 1.4 mm mended the first one, and the ones left have several loads.
