@@ -164,6 +164,28 @@ buffer entries, which are now clocked only when written, and area by
   threads, against 70 s and 1,080 s for full15, mostly from the quiet-net
   rules, so CI's layout will take longer than before. CI was not run.
 
+Mutants
+-------
+
+CI's sign-off function checks on a clean clone of 95b8d29 (lock, design,
+bench, coverage, mutants) passed. The draw over all modules left survivors 2,
+9, 19 and 25 (26 of 30 caught, the limit is 26) and the draw in control logic
+survivors 103 and 109 (18 of 20):
+
+.. code-block:: text
+
+   survivor 2 (all): rtl/zcp_parser.sv:492: '!plan_stale' stuck at 1 in '!plan_stale && !rec_write'
+   survivor 9 (all): rtl/zcp_event_port.sv:156: u_event_port.g_timer[4].g_context.running stuck at 1
+   survivor 19 (all): rtl/zcp_phase_reg.sv:16: bit 53 of a constant inverted in 'q <= '0;'
+   survivor 25 (all): rtl/zcp_lane.sv:233: 'beat_accept && bt_last' stuck at 0 in 'beat_accept && bt_last && bt_bad'
+   survivor 103 (control): rtl/zcp_parser.sv:846: u_parser.route_mark is never reset
+   survivor 109 (control): rtl/zcp_parser.sv:571: '!rw_valid && !cfg_busy' stuck at 1
+
+The bench is held as it was at release 1.1, so no test was added for them,
+and why each survives was not worked out in this pass. None of them lies in a
+gate's enable, but the draw is a sample, so the gating logic is not shown to
+be covered by it.
+
 Not checked
 -----------
 
