@@ -162,7 +162,8 @@ buffer entries, which are now clocked only when written, and area by
   ECO (worst 0.444 on ``net159646``), where release 1.1 met the bound.
 * **Layout time.** Detailed routing took 300 s and the ECO 1,698 s at eight
   threads, against 70 s and 1,080 s for full15, mostly from the quiet-net
-  rules, so CI's layout will take longer than before. CI was not run.
+  rules, and CI on a clean clone of 95b8d29 passed its 16 steps in 2,728 s,
+  over its 30-minute aim (1,433 s for release 1.1's flow).
 
 Mutants
 -------
