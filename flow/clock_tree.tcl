@@ -114,9 +114,11 @@ set register_net [add_clock_cell $tree_buffer clk_register_root $net $root_x [ex
 move_loads $register_pins $register_net
 
 # GATES
-# The clk gates, a hundred of them with the beat buffers' entries, hang on a buffer of
-# their own at the root, and the builder grows a tree to their clock pins. Each gate
-# is a tap below, whose tree the builder grows as well.
+# The 444 clk gates hang on a buffer of their own at the root, which drives a tap star
+# like the divided clocks' below, and the builder grows the trees from its taps to the
+# gates. The builder's own tree from the root ran single inverters over 1.5 mm and
+# reached lane 0's beat buffer gates 0.42 ns later once routed than placement had
+# estimated. Each gate is a tap below.
 set gate_root_net [add_clock_cell $tree_buffer clk_gate_root $net $root_x [expr {$root_y - 2 * $row_height}]]
 move_loads $gate_pins $gate_root_net
 puts "clock tree: trunk of $stages inverters, with [llength $root_pins] divider and mux pins,\
@@ -144,6 +146,32 @@ set divided_taps [concat [build_tap_star $clk_h_net clk_h_tap] [build_tap_star $
 set taps [concat $clk_taps $divided_taps]
 puts "clock tree: [llength $taps] taps, [llength $divided_gate_nets] clock gates on the divided clocks"
 
+# GATE TREES
+# Below a gate, a buffer at the gate drives a buffer at each group of registers. A
+# quarter entry of a beat buffer spreads its 36 or 37 registers over up to 1 mm, where
+# the builder gave it four levels and 1.15 ns. Gates with more groups, the lane gates
+# among them, keep the builder's tree.
+set gate_tree_nets {}
+foreach net $gate_nets {
+  if {[build_gate_tree $net clk_gate_tree_[llength $gate_tree_nets]]} {
+    lappend gate_tree_nets $net
+  }
+}
+set gate_taps [build_tap_star $gate_root_net clk_gate_tap 1]
+
+# The star's first inverter takes the gate root buffer's place on the trunk, which
+# leaves the gated trees 0.27 ns earlier. The buffer stood only to gather the gates.
+if {[lindex $gate_taps 0] ne $gate_root_net} {
+  set gate_root [$block findInst clk_gate_root]
+  move_loads [lmap iterm [$gate_root_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }] [[$gate_root findITerm A] getNet]
+  odb::dbInst_destroy $gate_root
+  odb::dbNet_destroy $gate_root_net
+}
+puts "clock tree: [llength $gate_taps] taps to the gates, [llength $gate_tree_nets] gates with trees of their own"
+
 # TREES
 # A gate on a divided clock has a tap of its own, which drives it directly; the
 # builder grows the tree on the gate's output instead.
@@ -154,20 +182,24 @@ foreach net $taps {
     [[$iterm getInst] getMaster] getName
   }]
   if {[llength $loads] == 1 && [string match $clock_gate_pattern [lindex $loads 0]] && $net ni $gate_nets} continue
+  if {$net in $gate_tree_nets} continue
   lappend tree_nets $net
 }
-lappend tree_nets $gate_root_net
+lappend tree_nets {*}$gate_taps
 set_cts_config -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_size $cts_sink_cluster
-clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -apply_ndr none {*}$cts_tool_options
+# The taps are balanced below, so the builder ignores the time behind them.
+clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -apply_ndr none -no_insertion_delay \
+  {*}$cts_tool_options
 
 # BALANCE
 # Crossing pairs launch on one tree and capture on another, so every tap's leaf window
 # is centred on the latest one at the slow corner, with delay cells behind the taps,
-# up to a target. Routed and extracted as sign-off does, with the kit's max RC, a tree
-# arrives 0.43 to 0.55 ns later than this placement estimate, and centred on the latest
-# divided tap (4.27 ns here) clk reached 4.634 ns against its 4.5 ns limit. The clk
-# target leaves that growth below the limit, and at 3.85 ns lanes' paths into clk
-# registers ended 0.07 ns short of setup after the ECO. The far clk_h taps are later
+# up to a target. Routed and extracted as sign-off does, with the kit's max RC, an
+# ungated tree arrives 0.43 to 0.55 ns later than this placement estimate and a gated
+# one 0.5 to 0.7 ns, and centred on the latest divided tap (4.27 ns here) clk reached
+# 4.634 ns against its 4.5 ns limit. The clk target is meant to leave that growth
+# below the limit; once the gated trees were built flat, no clk tap was later than
+# 3.64 ns before balancing, so 3.85 ns sets the window. The far clk_h taps are later
 # than the divided target and stay as built; that target sits where the near ones
 # keep the skew of clk_h and the crossing pairs below 0.6 ns.
 set ::clock_tree_built 1

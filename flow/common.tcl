@@ -341,16 +341,74 @@ proc split_group {points most} {
     [split_group [lrange $sorted $half end] $most]]
 }
 
+# Groups cut in halves across their longer side until none spans more than span um
+# of half perimeter
+proc split_span {groups span} {
+  set result {}
+  foreach group $groups {
+    set xs [lmap point $group {lindex $point 0}]
+    set ys [lmap point $group {lindex $point 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $span || [llength $group] < 2} {
+      lappend result $group
+      continue
+    }
+    set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $group]
+    set half [expr {[llength $sorted] / 2}]
+    lappend result {*}[split_span [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] $span]
+  }
+  return $result
+}
+
+# Gate tree: a buffer beside the gate drives a buffer at each compact group of its
+# registers. Returns 0 where the gate has few registers, or so many groups that the
+# builder's tree serves better.
+proc build_gate_tree {net prefix} {
+  global gate_leaf_sinks gate_leaf_span gate_leaf_groups gate_trunk_buffer gate_leaf_buffer
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set points {}
+  set source {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    set point [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $iterm]
+    if {[$iterm isOutputSignal]} {
+      set source [lrange $point 0 1]
+    } elseif {[$iterm isInputSignal]} {
+      lappend points $point
+    }
+  }
+  if {[llength $points] <= $gate_leaf_sinks} {
+    return 0
+  }
+  set groups [split_span [split_group $points $gate_leaf_sinks] $gate_leaf_span]
+  if {[llength $groups] > $gate_leaf_groups} {
+    return 0
+  }
+  set trunk [add_clock_cell $gate_trunk_buffer ${prefix}_trunk $net {*}[free_spot {*}$source]]
+  set index 0
+  foreach group $groups {
+    set leaf [add_clock_cell $gate_leaf_buffer ${prefix}_leaf$index $trunk {*}[free_spot {*}[group_centre $group]]]
+    move_loads [lmap point $group {lindex $point 2}] $leaf
+    incr index
+  }
+  return 1
+}
+
 # Leaf groups: the sinks in each square of a grid of tap_pitch um, with squares of
 # fewer than tap_min_sinks joined to the nearest larger group, and groups of more than
 # tap_max_sinks cut in halves. A clock gate is a group of its own: in a group with
 # registers, the builder would delay them all by the time of the gate's own tree.
-proc tap_groups {points} {
+# Where a net drives gates alone (gates_as_sinks), they are grouped like registers.
+proc tap_groups {points {gates_as_sinks 0}} {
   global tap_pitch tap_min_sinks tap_max_sinks clock_gate_pattern
   set squares {}
   set gates {}
   foreach point $points {
-    if {[string match $clock_gate_pattern [[[[lindex $point 2] getInst] getMaster] getName]]} {
+    if {!$gates_as_sinks && [string match $clock_gate_pattern [[[[lindex $point 2] getInst] getMaster] getName]]} {
       lappend gates [list $point]
       continue
     }
@@ -397,7 +455,7 @@ proc tap_groups {points} {
 # star_fanout cells, so every cell there drives short stubs only. A line holds an odd
 # or even number of inverters, so that each tap sees an even number before it. The tap
 # nets are returned for the tree builder.
-proc build_tap_star {net prefix} {
+proc build_tap_star {net prefix {gates_as_sinks 0}} {
   global tree_inverter tree_spacing star_fanout star_spread clock_gate_pattern
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set points {}
@@ -414,7 +472,7 @@ proc build_tap_star {net prefix} {
       lappend points $point
     }
   }
-  set groups [tap_groups $points]
+  set groups [tap_groups $points $gates_as_sinks]
   if {[llength $groups] == 1} {
     return [list $net]
   }
@@ -422,7 +480,7 @@ proc build_tap_star {net prefix} {
 
   # Fan-out levels at the root, each cell driving star_fanout cells of the next
   set gates [llength [lmap group $groups {
-    if {![string match $clock_gate_pattern [[[[lindex $group 0 2] getInst] getMaster] getName]]} continue
+    if {$gates_as_sinks || ![string match $clock_gate_pattern [[[[lindex $group 0 2] getInst] getMaster] getName]]} continue
     set group
   }]]
   set counts [list [expr {max(1, int(ceil(([llength $groups] - $gates) / double($star_fanout))))}]]
@@ -449,7 +507,7 @@ proc build_tap_star {net prefix} {
   set index 0
   foreach group $groups {
     set name ${prefix}_[llength $taps]
-    set gate [string match $clock_gate_pattern [[[[lindex $group 0 2] getInst] getMaster] getName]]
+    set gate [expr {!$gates_as_sinks && [string match $clock_gate_pattern [[[[lindex $group 0 2] getInst] getMaster] getName]]}]
     set level [expr {$gate ? 1 : $levels}]
     lassign [group_centre $group] x2 y2
     set length [expr {max(1.0, abs($x2 - $x1) + abs($y2 - $y1))}]
@@ -497,9 +555,13 @@ proc tree_windows {owner count} {
 
 # Delay cells go in right behind each net's driver until every window's centre lies
 # within the tolerance of the latest one at the start, or of the net's ceiling if that
-# is earlier.
+# is earlier. Behind a clock gate they go ahead of its clock pin instead, so that the
+# gate's enable gains the delay as setup slack. With the cells behind the gates, the
+# enables of lane 1's final-word gate and of the lane gates missed by up to 0.88 ns at
+# placement, from clk_h registers and lane state that launch on leaves 1.5 ns later.
 proc balance_trees {nets ceilings} {
-  global balance_tolerance balance_rounds pad_cells
+  global balance_tolerance balance_rounds pad_cells clock_gate_pattern
+  set gate_pads 0
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set owner {}
   set index 0
@@ -529,6 +591,20 @@ proc balance_trees {nets ceilings} {
         }
       }
       if {$cell eq {}} continue
+      set driver [lindex [lmap iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        $iterm getInst
+      }] 0]
+      if {$driver ne {} && [string match $clock_gate_pattern [[$driver getMaster] getName]]} {
+        set clock_pin [$driver findITerm CLK]
+        lassign [$driver getLocation] x y
+        set pad_net [add_clock_cell $cell clk_gate_pad_$gate_pads [$clock_pin getNet] \
+          [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        move_loads [list $clock_pin] $pad_net
+        incr gate_pads
+        incr padded
+        continue
+      }
       set load [lindex [lmap iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set iterm
@@ -682,9 +758,13 @@ proc repair_timing_holding_test_trees {args} {
 # SRAMs' channels, where the router kept three times the spacing on met3 and met4 and
 # still left a bus wire on each side at the edge of the rule (0.57 of the supply in
 # full15). A net that has the low rule, from here or from the ECO, keeps it.
+# A reset tree's net with several loads over more than quiet_span_trunk takes the low
+# rule at quiet_trunk_width. At double width the clk reset tree's top
+# net ran 2.07 mm on met1 and met2 and three of its loads read 0.77 to 0.81 ns of slew
+# at ss (full16b, limit 0.75).
 proc protect_quiet_nets {} {
   global quiet_spacing quiet_layers quiet_span_min quiet_span_long \
-    quiet_low_spacing quiet_low_width quiet_low_layers
+    quiet_low_spacing quiet_low_width quiet_low_layers quiet_span_trunk quiet_trunk_width
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   if {[$block findNonDefaultRule quiet_spacing] eq "NULL"} {
@@ -692,6 +772,9 @@ proc protect_quiet_nets {} {
   }
   if {[$block findNonDefaultRule quiet_low_spacing] eq "NULL"} {
     create_ndr -name quiet_low_spacing -spacing $quiet_low_spacing -width $quiet_low_width
+  }
+  if {[$block findNonDefaultRule quiet_trunk_spacing] eq "NULL"} {
+    create_ndr -name quiet_trunk_spacing -spacing $quiet_low_spacing -width $quiet_trunk_width
   }
   set spaced 0
   set lifted {}
@@ -717,6 +800,16 @@ proc protect_quiet_nets {} {
       [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
     set rule [$net getNonDefaultRule]
     set rule_name [expr {$rule eq "NULL" ? "" : [$rule getName]}]
+    set loads [llength [lmap iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set iterm
+    }]]
+    if {$rule_name eq "quiet_trunk_spacing" || ($span > $quiet_span_trunk && $loads > 1 \
+      && [string match reset_* [$net getName]])} {
+      assign_ndr -ndr quiet_trunk_spacing -net [$net getName]
+      lappend lowered [get_nets [$net getName]]
+      continue
+    }
     if {$rule_name eq "quiet_low_spacing" || $span > $quiet_span_long} {
       assign_ndr -ndr quiet_low_spacing -net [$net getName]
       lappend lowered [get_nets [$net getName]]

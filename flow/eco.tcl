@@ -107,7 +107,9 @@ proc widen_quiet_nets {names {lower 0}} {
     set net [$block findNet $name]
     set rule [$net getNonDefaultRule]
     set rule_name [expr {$rule eq "NULL" ? "" : [$rule getName]}]
-    if {($lower && $rule_name in {quiet_wide_spacing quiet_widest_spacing}) || $rule_name eq "quiet_low_spacing"} {
+    if {$rule_name eq "quiet_trunk_spacing"} {
+      set_net_routing -layers $quiet_low_layers [get_nets $name]
+    } elseif {($lower && $rule_name in {quiet_wide_spacing quiet_widest_spacing}) || $rule_name eq "quiet_low_spacing"} {
       assign_ndr -ndr quiet_low_spacing -net $name
       set_net_routing -layers $quiet_low_layers [get_nets $name]
     } elseif {$name in $widened} {
@@ -215,11 +217,14 @@ proc split_long_quiet_lines {} {
 # at least 0.25 ns, moves behind a clock buffer at its leaf. The tree builder
 # leaves registers of one lane tree up to 0.36 ns apart, and the burst count of a
 # lane (four full adders after a compare) missed by 0.056 ns at ss on sign-off's
-# extraction where its outgoing paths kept 0.27 ns (first 1.2 layout).
+# extraction where its outgoing paths kept 0.27 ns (first 1.2 layout). A register
+# whose clock already arrives within 0.6 ns of the insertion limit keeps its leaf,
+# since the buffer adds up to 0.3 ns there.
 proc skew_failing_registers {} {
-  global block
+  global block clock_latency_max_clk
   set skew_buffer sky130_fd_sc_hd__clkbuf_2
   set skew_out_slack 0.25
+  set skew_latest [expr {$clock_latency_max_clk - 0.6}]
   set dbu [$block getDbUnitsPerMicron]
   set by_leaf {}
   foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
@@ -237,6 +242,8 @@ proc skew_failing_registers {} {
     set inst [$block findInst [get_full_name $cell]]
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set arrival [get_property [lindex [get_pins -of_objects $cell -filter "is_register_clock == 1"] 0] arrival_max_rise]
+    if {![string is double -strict $arrival] || $arrival > $skew_latest} continue
     dict lappend by_leaf [[$clock_pin getNet] getName] $clock_pin
   }
   set moved 0

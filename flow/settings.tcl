@@ -99,9 +99,14 @@ set star_spread 40.0               ;# um from the root to each line's first inve
 set cts_buffers {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__inv_12 sky130_fd_sc_hd__inv_16}
 set cts_root_buffer sky130_fd_sc_hd__clkinv_16
 set cts_sink_cluster 40
+set gate_leaf_sinks 12             ;# registers on one leaf buffer of a gate's own tree
+set gate_leaf_span 150.0           ;# um, half perimeter of a leaf group at most
+set gate_leaf_groups 24            ;# more groups go to the tree builder
+set gate_trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set gate_leaf_buffer sky130_fd_sc_hd__clkbuf_8
 set pad_cells {{sky130_fd_sc_hd__clkdlybuf4s50_2 1.2} {sky130_fd_sc_hd__clkdlybuf4s25_2 0.8} {sky130_fd_sc_hd__clkdlybuf4s18_2 0.6} {sky130_fd_sc_hd__clkbuf_8 0.3}}
 set balance_tolerance 0.15
-set balance_target_clk 3.92        ;# ns, placement estimate, latest window centre of a clk tap
+set balance_target_clk 3.85        ;# ns, placement estimate, latest window centre of a clk tap
 set balance_target_divided 4.20    ;# ns, the same for the clk_h and clk_q taps
 set balance_rounds 12
 set forward_buffer sky130_fd_sc_hd__clkbuf_8
@@ -121,6 +126,8 @@ set quiet_low_layers met1-met2       ;# for the long nets, and for a net still o
 set quiet_low_spacing {li1:met2 *6 met3:met5 *10}
 set quiet_low_width {li1:met2 *2 met3:met5 *1}
 set quiet_low_wire_max 1400.0      ;# um of route on met1 and met2 before a buffer halfway
+set quiet_span_trunk 1000.0        ;# um, half perimeter above which a net with several loads is wider
+set quiet_trunk_width {li1:met2 *4 met3:met5 *1}
 set quiet_repair_ceiling 0.27      ;# coupling share; the 0.33 allowed less drift in the timing rounds
 set quiet_repair_rounds 4
 set quiet_round_ceiling 0.30       ;# after the timing rounds, for the fill and the last reroutes
