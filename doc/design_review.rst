@@ -136,17 +136,17 @@ README list it.
    * - G1
      - high
      - clk leaves at 3.74 to 4.01 ns at placement plus 0.43 to 0.55 ns from routing reach 4.17 to 4.56 ns against the 4.5 ns insertion limit.
-     - Open. The gates hang beside the units' own gates and never behind them. One gate per beat buffer entry gave clk 4.809 ns at ss; a gate per quarter entry still gave 4.756 ns with 0.824 ns of skew on full16b, and the limit is not met.
+     - Open. The gates hang beside the units' own gates and never behind them. One gate per beat buffer entry gave clk 4.809 ns at ss; a gate per quarter entry gave 4.756 ns with 0.824 ns of skew on full16b. With the gates on a tap star and flat trees below them, full17 gives 4.605 ns with 0.730 ns of skew, and the limit is still not met (``runs/recovery_04_clock_tree.rst``).
      - ``make clock-report`` at ss with max RC and ff with min RC (``runs/recovery_02_gating.rst``)
    * - G2
      - high
      - A gate's clock pin arrives 1 to 2 ns before the leaves, which comes off the enable's budget, and routing moves the leaves more than the gate pins. Enables with under 0.55 ns of slack at global route may fail at sign-off.
-     - The enable paths are timed as setup and hold checks at every gate by the flow's repairs and by sign-off. The lane's record and page-address gates, whose enables missed by up to 0.21 ns after global routing, were taken out. No registered enables were added. On full16b one of sign-off's three setup misses is at a gate, lane 1's final-word gate (-0.059 ns, see G3); open.
+     - The enable paths are timed as setup and hold checks at every gate by the flow's repairs and by sign-off. The lane's record and page-address gates, whose enables missed by up to 0.21 ns after global routing, were taken out. No registered enables were added. On full16b one of sign-off's three setup misses was at a gate, lane 1's final-word gate (-0.059 ns, see G3). The balance cells now stand ahead of each gate's clock pin, so the gate's clock comes later by that time; on full17 sign-off finds no gate among its four setup misses, which are all on the lanes' burst counts.
      - sign-off's slack check at every corner; gating paths of the 1.2 layout in ``runs/recovery_02_gating.rst``
    * - G3
      - high
      - An enable that includes ``rst_h_n`` (lane commit and final-word gates) carries the reset tree's delay to a gate pin that is earlier than the leaves.
-     - Open. The path from the clk_h reset synchronizer through its tree to these gates is a timed clk_h to clk path, and on full16b sign-off's setup check fails it at lane 1's final-word gate by 0.059 ns. The enable was not moved into a register.
+     - Closed on full17. The enable is a timed clk_h to clk path; on full16b sign-off's setup check failed it at lane 1's final-word gate by 0.059 ns (from ``write_ptr`` of the write master). With the balance cells ahead of the gate, sign-off's slack check passes it on full17. The enable was not moved into a register.
      - sign-off's slack check; ``make reset-report``
    * - G4
      - high
@@ -186,12 +186,12 @@ README list it.
    * - G11
      - medium
      - The gate cell's model and the readers of the sign-off checks may differ, and repair may resize a gate.
-     - Synthesis keeps every gate, and the layout's repairs leave the clock trees alone. Simulation uses the kit's model, as for the gates of release 1.1.
+     - Synthesis keeps every gate. The tree builder sizes the gates that its trees drive by their load, and took 301 of the 445 down to ``sdlclkp_1`` in full17; the repairs leave the clock trees alone. Simulation uses the kit's model, as for the gates of release 1.1.
      - sign-off's rtl, equiv and gatesim checks
    * - G12
      - low
      - The plan does not say how gated leaves are balanced.
-     - The plan now says it: each gate's output is a tap with delay cells behind it, balanced to the clk target.
+     - The plan now says it: each gate's branch is a tap, balanced to the clk target with delay cells ahead of the gate's clock pin.
      - ``flow/clock_tree.tcl`` log of the 1.2 layout
    * - G13
      - low

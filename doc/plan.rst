@@ -294,11 +294,17 @@ every gate open, so every register shifts on every clk edge, and all
 registers stay on the one clk tree. In capture (``test_mode`` = 1,
 ``scan_en`` = 0) the gates work as in functional mode.
 
-The clock tree hangs the clk gates on a buffer of their own at the root, and
-the tree builder grows a tree from there to the gates' clock pins. Each gate's
-output is a tap with a tree of its own, balanced with the ungated clk
-registers to the clk target, so the gated and ungated leaves of clk fall in
-one window and the 0.6 ns skew and crossing limits hold for both.
+The clk gates hang on the trunk at the root through a star of inverter lines,
+like the divided clocks' taps, and the tree builder grows the trees from the
+star's taps to the gates' clock pins. A gate drives a tree of its own: a buffer
+beside the gate, and a buffer at each group of up to 12 registers within
+150 um. Gates with more than 24 such groups (the lane gates among them) get the
+tree builder's tree instead. Each gate's branch is a tap, balanced with the
+ungated clk registers to the clk target, so the gated and ungated leaves of
+clk fall in one window and the 0.6 ns skew and crossing limits hold for both.
+The delay cells that balance a gated branch stand ahead of the gate's clock
+pin, so the gate's clock comes later by the same time and its enable gains it
+as setup slack.
 
 Resets and modes
 ----------------

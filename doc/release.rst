@@ -12,12 +12,14 @@ Release 1.2
 Release 1.2 is the power and area recovery of 1.1: the same function, ports,
 clocks, outline, SRAMs and limits, with the register banks that load under an
 enable behind clock gates (``doc/plan.rst``, Clock gating). It is not
-released. Its layouts meet the two goals of ``signoff/oswego_zcp.toml``
-(229.8 mW and 1,511,505 um2 on full16, commit 5d72a3c), but the latest one
-(full16b, the ECO of 62ea1e7) misses setup, slew on three reset pins, clk's
-insertion and skew limits and the coupling bound, as ``signoff/pending`` and
-``runs/recovery_02_gating.rst`` say. No whole sign-off or release run was made
-on a 1.2 layout.
+released. Its latest layout, full17 (``make signoff`` of 04993ed from a clean
+checkout), meets the two goals of ``signoff/oswego_zcp.toml`` (239.06 mW and
+1.5108e6 um2 of cells) and passed 25 of the sign-off command's checks, DRC,
+LVS, routing, crossings, equivalence, gate-level simulation and mutants among
+them. The run gave SIGNOFF FAIL on the rtl check, setup (-0.028 ns) and slew,
+and the own clock, crossing and coupling reports fail at ss, as
+``signoff/pending`` and ``runs/recovery_04_clock_tree.rst`` say. No release
+run was made.
 
 The RTL changed for 1.2, so its freeze commit is the one that holds the gates
 (5d72a3c), and 1.1 is still rebuilt from a checkout of 6edae7d with its own

@@ -62,6 +62,9 @@ Records
   structures tried and dropped, the placement repair, and the 1.2 layouts.
 * ``recovery_03_quiet_routes.rst``: routing rules for the quiet nets from the
   first route, the trials, and the repair's own coupling warning.
+* ``recovery_04_clock_tree.rst``: where the gated clk trees lose their time,
+  the star and flat gate trees, delay cells ahead of the gates, and the whole
+  sign-off run of full17.
 
 Summary
 -------
@@ -308,6 +311,15 @@ tracks. DRC counts the router's violations. Area is the design area that the flo
      - not read
      - 0 (router)
      - 4,438,928
+   * - full17, ``make signoff`` of 04993ed, gated trees built flat (``recovery_04``)
+     - synthesized, 75,727 cells, two lanes, 445 clock gates
+     - whole sign-off (SIGNOFF FAIL)
+     - -0.028 (sign-off)
+     - -0.074 (sign-off)
+     - +0.050 (sign-off)
+     - 2,108
+     - 0 (router)
+     - 4,438,002
 
 The hold figure of the first two rows is the estimate after detailed routing, before
 the ECO stage existed in its present form. The throw-away netlist had four lanes and

@@ -182,10 +182,37 @@ survivors 103 and 109 (18 of 20):
    survivor 103 (control): rtl/zcp_parser.sv:846: u_parser.route_mark is never reset
    survivor 109 (control): rtl/zcp_parser.sv:571: '!rw_valid && !cfg_busy' stuck at 1
 
-The bench is held as it was at release 1.1, so no test was added for them,
-and why each survives was not worked out in this pass. None of them lies in a
-gate's enable, but the draw is a sample, so the gating logic is not shown to
-be covered by it.
+The bench is held as it was at release 1.1, so no test was added for them.
+All six change logic that release 1.1 already had, and none lies in a gate's
+enable, the reset bypass mux or an assertion. The draw is a sample, so the
+gating logic is not shown to be covered by it.
+
+On release 1.1 the sign-off command's prover marked 9, 19 and 103 equivalent
+and drew others in their place. On the 1.2 RTL its run notes that survivors
+were not tried for equivalence, because the proof netlist holds Yosys memory
+cells (``$mem_v2``) that it has no model for. The gated register arrays (the
+parser's ``pk_store`` and two slot arrays among them) now come out of
+elaboration as memories with one write port per gated clock, eleven in all.
+So three equivalent mutants count as misses in 1.2, and the draws sit at
+26 of 30 (limit 26) and 18 of 20.
+
+We settled each survivor outside the sign-off command, in scratch runs that
+are not part of the project's checks:
+
+.. csv-table::
+   :header: "Survivor", "Equivalent", "How it was settled", "Why the bench cannot see it"
+
+   "2 (all)", "no", "miter of the parser and its mutant in sby: ``in_ready`` differs 4 clk edges after reset", "The packet is dropped one cycle early only when the host reset rises on the clk_h edge right after a BIND or RETIRE, with the header still in decode. It shows at the pins as ``s_axis_tready`` one cycle sooner, with both ingress entries full. The nearest reset edge in the bench comes 245 cycles after a bind."
+   "9 (all)", "yes", "Yosys equiv_make, equiv_simple and equiv_induct on the event port (839 of 839 cells), with a mutant forced the other way failing", "The forced value is used only when ``running`` is already 1."
+   "19 (all)", "yes", "k-induction in sby on the phase register with the hole map as reader", "Bit 53 (``pk_op[1]``) differs only while ``pk_valid`` is 0, and the hole map reads ``pk_op`` only under ``pk_valid && pk_ready``."
+   "25 (all)", "not proved", "reading of the parser and lane code, and a count of dispatch-cycle last beats over the twelve bench runs (none in lane 1)", "The mutant acts only on a last beat with the bad flag in lane 1's dispatch cycle while the lane is not sinking. By our reading the parser holds a packet's first beat one cycle behind the dispatch, so no such beat arrives."
+   "103 (control)", "yes", "k-induction in sby on the parser with its register bank, with a cover that reaches ``follow_push``", "``route_mark`` is read only on follow beats, and every follow beat comes after a decision, which loads it."
+   "109 (control)", "yes", "the same sby proof as 103", "A write beat enters decode only with ``rw_valid`` and ``cfg_busy`` both 0, and neither can rise while it waits."
+
+Survivor 2 needs a bench case that releases ``pcie_rst_n`` so that the host
+reset reaches the parser on the clk_h edge after a frame-start BIND, with the
+ingress backlogged, and compares ``s_axis_tready`` cycle by cycle. The locked
+bench cannot take it in this release. Survivor 25 has no formal proof.
 
 Not checked
 -----------
