@@ -24,7 +24,7 @@ module zcp_ingress (
   localparam int BEAT_W = 128 + 16 + 1 + 2;
 
   logic [BEAT_W-1:0] port_beat;
-  logic [BEAT_W-1:0] entry [2];
+  logic [1:0][BEAT_W-1:0] entry;          // packed, since each entry loads under its own gate
   logic [1:0]        entry_valid;
   logic              write_pointer;
   logic              read_pointer;

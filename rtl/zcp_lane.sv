@@ -391,7 +391,7 @@ module zcp_lane (
 
   // PAGES TO TRANSLATE
   logic [18:0] page_vpn [PAGES];
-  logic [51:0] page_ppn [PAGES];
+  logic [PAGES-1:0][51:0] page_ppn;       // packed, since each page loads under its own gate
   logic [1:0]  page_push_ptr;
   logic [1:0]  page_xl_ptr;
   logic [1:0]  page_pop_ptr;

@@ -100,13 +100,15 @@ module zcp_parser
 
   // FRAME SLOTS, TWO PER STREAM, INDEX {stream, slot}
   logic        slot_valid [4];
-  logic [63:0] slot_block [4];
-  logic        slot_short [4];              // block ID fits in 16 bits
-  logic [1:0]  slot_context [4];
-  logic [12:0] slot_count [4];
-  logic [13:0] slot_trailer_id [4];
-  logic [30:0] slot_buffer [4];
-  logic [30:0] slot_chunk [4];
+  // The slots load under gates of their own, one per slot. Packed arrays keep
+  // them registers; unpacked, they read as memories with a write port per clock.
+  logic [3:0][63:0] slot_block;
+  logic [3:0]       slot_short;             // block ID fits in 16 bits
+  logic [3:0][1:0]  slot_context;
+  logic [3:0][12:0] slot_count;
+  logic [3:0][13:0] slot_trailer_id;
+  logic [3:0][30:0] slot_buffer;
+  logic [3:0][30:0] slot_chunk;
   logic        slot_newest [2];
   logic        slot_live [4];
 
@@ -935,7 +937,7 @@ module zcp_parser
   // HOLE MAP QUEUE
   // A pushed word passes a register on its way into the store. The level
   // takes it in at once, so the room seen by the decision is exact.
-  logic [PK_W-1:0]     pk_store [PK_DEPTH];
+  logic [PK_DEPTH-1:0][PK_W-1:0] pk_store;  // packed, as the slots
   logic [1:0]          pk_write_index;
   logic [1:0]          pk_read_index;
   logic [PK_DEPTH-1:0] pk_level;            // words staged or stored, as a thermometer
