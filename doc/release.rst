@@ -21,8 +21,9 @@ and the own clock, crossing and coupling reports fail at ss, as
 ``signoff/pending`` and ``runs/recovery_04_clock_tree.rst`` say. No release
 run was made.
 
-The RTL changed for 1.2, so its freeze commit is the one that holds the gates
-(5d72a3c), and 1.1 is still rebuilt from a checkout of 6edae7d with its own
+The RTL changed for 1.2, so its freeze commit is the latest that changes it
+(9c12a67, the gated arrays packed for the rtl check; full17 was made from the
+RTL before it), and 1.1 is still rebuilt from a checkout of 6edae7d with its own
 flow. A 1.2 release needs one ``make signoff`` from a clean checkout that gives
 SIGNOFF PASS by itself, then the release run on that layout.
 

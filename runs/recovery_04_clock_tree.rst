@@ -199,6 +199,38 @@ lane registers (``u_lane_phase``) up to 0.64 ns before the staging word's
 clk_h registers, as the target trials of ``recovery_02_gating.rst`` had shown
 at placement for targets under 3.92 ns.
 
+Gated arrays in the RTL
+-----------------------
+
+Ten unpacked arrays load element by element under gates of their own: the
+ingress entries, the parser's seven slot arrays and its packet store, and the
+lanes' translated page numbers. The rtl check's reader elaborated each as a
+memory with a write port for each gated clock. They are now packed arrays,
+as the beat buffer's entries already were, with the same registers and
+reads. On the synthesized netlist of that RTL (75,741 cells against 75,727),
+``signoff run --only rtl`` passed all its items and failed only on the
+pending row that no longer had a miss under it, which was then removed:
+
+.. code-block:: text
+
+   FAIL  rtl          6 of 7 items passed, 343 s
+           fail pending/run: nothing fails under the pending row oswego_zcp:rtl:run: remove the row
+
+The lock, design, bench, coverage and mutant checks passed on it (commit
+9c12a67). With the memories gone, the draw's prover works again: it proved
+survivors 9, 19, 103 and 109 of the earlier draw equivalent, as the scratch
+proofs of ``recovery_02_gating.rst`` had, and drew others in their place.
+The draws now catch 27 of 30 over all modules and 19 of 20 in control logic.
+The survivors are 2 and 25 as before, and two new ones whose reasons were not
+worked out in this pass:
+
+.. code-block:: text
+
+   survivor 31 (all): rtl/zcp_lane.sv:1211: u_clock_reset.u_reset_h.u_bypass.rst_n stuck at 1 in 'hs_valid <= 1'b0;', in the logic of g_lane[0].u_lane.hs_valid
+   survivor 111 (control): rtl/zcp_lane.sv:222: '!abandon' stuck at 1, in the logic of g_lane[0].u_lane.fifo_push
+
+No layout of this RTL was made, so full17's figures are those of 04993ed.
+
 Not done
 --------
 
@@ -207,4 +239,4 @@ Not done
   sign-off's extraction, unevenly, and the balance step works on the
   estimate. Balancing on an estimate that forecasts the extraction, or a
   second balance on the routed database, was not tried.
-* The gated register arrays were not rewritten for the rtl check.
+* No layout or whole sign-off of the RTL with packed arrays.
