@@ -240,3 +240,6 @@ Not done
   estimate. Balancing on an estimate that forecasts the extraction, or a
   second balance on the routed database, was not tried.
 * No layout or whole sign-off of the RTL with packed arrays.
+* ``runs/signoff.csv`` keeps release 1.1's figures. full17's ``--record``
+  wrote its own into the checkout it ran in, and they were not taken over,
+  since full17 is not signed off.
