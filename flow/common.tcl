@@ -361,11 +361,54 @@ proc split_span {groups span} {
   return $result
 }
 
+# Length of the minimum spanning tree of points {x y ...} in um, with Manhattan edges
+proc spanning_length {points} {
+  set count [llength $points]
+  if {$count < 2} {
+    return 0.0
+  }
+  set reach [lrepeat $count Inf]
+  set joined [lrepeat $count 0]
+  lset reach 0 0.0
+  set total 0.0
+  for {set step 0} {$step < $count} {incr step} {
+    set best -1
+    for {set index 0} {$index < $count} {incr index} {
+      if {[lindex $joined $index]} continue
+      if {$best < 0 || [lindex $reach $index] < [lindex $reach $best]} {
+        set best $index
+      }
+    }
+    lset joined $best 1
+    set total [expr {$total + [lindex $reach $best]}]
+    lassign [lindex $points $best] x y
+    for {set index 0} {$index < $count} {incr index} {
+      if {[lindex $joined $index]} continue
+      lassign [lindex $points $index] other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$distance < [lindex $reach $index]} {
+        lset reach $index $distance
+      }
+    }
+  }
+  return $total
+}
+
 # Gate tree: a buffer beside the gate drives a buffer at each compact group of its
 # registers. Returns 0 where the gate has few registers, or so many groups that the
 # builder's tree serves better.
+# A trunk that drove 24 leaves, or leaves up to 1.9 mm from the gate (the page number
+# banks), ran 1.8 to 2.1 mm of wire and read 0.70 to 0.81 ns of slew at its leaves at
+# ss (full17, limit 0.75), about 0.36 ns a millimetre; trunks of 1.2 mm read 0.48. Where
+# the shortest tree of straight wires joining the gate and the leaves is longer than
+# gate_trunk_wire, the leaves are cut into branches of at most gate_branch_leaves
+# within gate_branch_span, and the trunk drives a branch buffer at the middle of each,
+# with a repeater halfway to a branch further than gate_branch_reach. Cut by leaf count
+# as well, the ingress entries' trees took the extra level and came out 0.2 ns later
+# than the rest of clk on the routes.
 proc build_gate_tree {net prefix} {
-  global gate_leaf_sinks gate_leaf_span gate_leaf_groups gate_trunk_buffer gate_leaf_buffer
+  global gate_leaf_sinks gate_leaf_span gate_leaf_groups gate_trunk_buffer gate_leaf_buffer \
+    gate_trunk_wire gate_branch_leaves gate_branch_span gate_branch_reach gate_branch_buffer
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set points {}
   set source {}
@@ -388,12 +431,35 @@ proc build_gate_tree {net prefix} {
   if {[llength $groups] > $gate_leaf_groups} {
     return 0
   }
-  set trunk [add_clock_cell $gate_trunk_buffer ${prefix}_trunk $net {*}[free_spot {*}$source]]
+  set trunk_spot [free_spot {*}$source]
+  set trunk [add_clock_cell $gate_trunk_buffer ${prefix}_trunk $net {*}$trunk_spot]
+  set spots [lmap group $groups {concat [free_spot {*}[group_centre $group]] [list $group]}]
+  if {[spanning_length [concat [list $trunk_spot] $spots]] <= $gate_trunk_wire} {
+    set branches [list [list $trunk $spots]]
+  } else {
+    set branches {}
+    set index 0
+    foreach part [split_span [split_group $spots $gate_branch_leaves] $gate_branch_span] {
+      lassign [free_spot {*}[group_centre $part]] x y
+      set in_net $trunk
+      set distance [expr {abs($x - [lindex $trunk_spot 0]) + abs($y - [lindex $trunk_spot 1])}]
+      if {$distance > $gate_branch_reach} {
+        set in_net [add_clock_cell $gate_branch_buffer ${prefix}_repeater$index $trunk \
+          {*}[free_spot [expr {($x + [lindex $trunk_spot 0]) / 2}] [expr {($y + [lindex $trunk_spot 1]) / 2}]]]
+      }
+      lappend branches [list [add_clock_cell $gate_branch_buffer ${prefix}_branch$index $in_net $x $y] $part]
+      incr index
+    }
+  }
   set index 0
-  foreach group $groups {
-    set leaf [add_clock_cell $gate_leaf_buffer ${prefix}_leaf$index $trunk {*}[free_spot {*}[group_centre $group]]]
-    move_loads [lmap point $group {lindex $point 2}] $leaf
-    incr index
+  foreach branch $branches {
+    lassign $branch branch_net part
+    foreach spot $part {
+      lassign $spot x y group
+      set leaf [add_clock_cell $gate_leaf_buffer ${prefix}_leaf$index $branch_net $x $y]
+      move_loads [lmap point $group {lindex $point 2}] $leaf
+      incr index
+    }
   }
   return 1
 }

@@ -260,6 +260,215 @@ proc skew_failing_registers {} {
   puts "eco: $moved failing registers behind $index skew buffers"
 }
 
+# CLOCK BALANCE ON THE ROUTES
+# The tree stage balances the clk gates on the placement estimate, and routing then
+# moves them apart: in full17 a gate's clock pin arrived 0.14 to 0.40 ns later on the
+# extracted routes than placement had estimated, and its registers 0.01 to 0.37 ns
+# later again. Gates that placement put early got delay cells ahead of them, and the
+# latest of all (a lane 0 FIFO quarter entry, 4.605 ns at ss against 4.5) stood
+# behind 0.675 ns of them. Here each clk gate's register window is read on the
+# extracted routes at the slow corner: a gate whose latest register is later than
+# eco_clk_latest loses delay cells ahead of it, or has them made smaller, step by
+# step while a step fits the excess, and a gate or a leaf buffer of the ungated
+# registers whose earliest register is earlier than eco_clk_earliest gets one, as
+# long as its latest register stays within eco_clk_latest. A delay cell's delay is judged from the cells of its
+# kind already on the routes. The windows are read on sign-off's extraction of the
+# routes, from the coupling check just before: on full17's routes this session's
+# extraction put clk's latest register at 4.447 ns and sign-off's at 4.605. Round 0's
+# repairs then read that extraction too.
+proc clock_chain_ahead {pin} {
+  set chain {}
+  set net [$pin getNet]
+  while {1} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {} || ![string match clk_*pad_* [$driver getName]]} break
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return [list $chain $net]
+}
+
+proc pin_arrival {name} {
+  set arrival [get_property [get_pins $name] arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    error "clock balance: no arrival at $name"
+  }
+  return $arrival
+}
+
+proc rebalance_clk_gates {} {
+  global block clock_gate_pattern pad_cells eco_clk_latest eco_clk_earliest eco_clk_step
+  set dbu [$block getDbUnitsPerMicron]
+  foreach {scene end} {func_slow max shift_slow max func_fast min shift_fast min} {
+    read_spef -corner $scene $::results/quiet_check_$end.spef
+  }
+  set_mode func
+  report_clock_windows
+  # Delay of each delay-cell kind on the routes
+  set measured {}
+  foreach inst [block_insts {string match clk_*pad_* [$inst getName]}] {
+    set name [$inst getName]
+    dict lappend measured [[$inst getMaster] getName] \
+      [expr {[pin_arrival $name/X] - [pin_arrival $name/A]}]
+  }
+  set delays {}
+  foreach pad $pad_cells {
+    lassign $pad master nominal
+    if {[dict exists $measured $master]} {
+      set values [lsort -real [dict get $measured $master]]
+      dict set delays $master [lindex $values [expr {[llength $values] / 2}]]
+    } else {
+      dict set delays $master [expr {0.8 * $nominal}]
+    }
+  }
+  # Groups: each clk gate, with the delay cells ahead of it, and each leaf buffer of
+  # the ungated clk registers
+  set groups {}
+  foreach inst [block_insts {string match $::clock_gate_pattern [[$inst getMaster] getName]}] {
+    lassign [clock_chain_ahead [$inst findITerm CLK]] chain tap
+    if {![string match *clk_gate_tap* [$tap getName]]} continue
+    lappend groups [list [$inst findITerm CLK] [clock_sinks [[$inst findITerm GCLK] getNet]] $chain]
+  }
+  set register_root [$block findInst clk_register_root]
+  set nets [list [output_net_of $register_root]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      set registers {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "CLK" || [[$inst getMaster] isBlock]} {
+          lappend registers $iterm
+        } elseif {[output_net_of $inst] ne "NULL"} {
+          lappend next [output_net_of $inst]
+        }
+      }
+      if {[llength $registers]} {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        set input [lindex [lmap iterm [$driver getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set iterm
+        }] 0]
+        lassign [clock_chain_ahead $input] chain
+        lappend groups [list $input [clock_sinks $net] $chain]
+      }
+    }
+    set nets $next
+  }
+  set removed 0
+  set swapped 0
+  set added 0
+  set reroute {}
+  set index 0
+  foreach group $groups {
+    lassign $group pin sinks chain
+    if {![llength $sinks]} continue
+    set arrivals [lmap iterm $sinks {pin_arrival [sink_name $iterm]}]
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    if {$high > $eco_clk_latest && [llength $chain]} {
+      # Each step takes the cut, a removal or a smaller delay cell, that leaves least
+      # over the aim and then passes it least. A step may pass the aim by
+      # eco_clk_step, or by more while the gate's earliest register stays at
+      # eco_clk_earliest or later.
+      set excess [expr {$high - $eco_clk_latest}]
+      set pads [lmap inst $chain {
+        set name [$inst getName]
+        list $inst [expr {[pin_arrival $name/X] - [pin_arrival $name/A]}]
+      }]
+      set floor [expr {$low - $eco_clk_earliest}]
+      while {$excess > $eco_clk_step} {
+        set best {}
+        set best_saving 0.0
+        set best_miss [expr {$excess * 10.0}]
+        foreach pad $pads {
+          lassign $pad inst delay
+          set options [list [list remove $delay]]
+          foreach cell $pad_cells {
+            set master [lindex $cell 0]
+            if {[dict get $delays $master] < $delay - 0.05} {
+              lappend options [list $master [expr {$delay - [dict get $delays $master]}]]
+            }
+          }
+          foreach option $options {
+            lassign $option action saving
+            # What stays over the aim counts first, then how far the step passes it.
+            set miss [expr {max(0.0, $excess - $saving) * 10.0 + max(0.0, $saving - $excess)}]
+            if {($saving <= $excess + $eco_clk_step || $saving <= $floor) && $miss < $best_miss} {
+              set best [list $inst $action $delay]
+              set best_saving $saving
+              set best_miss $miss
+            }
+          }
+        }
+        if {$best eq {}} break
+        lassign $best inst action delay
+        set index_of [lsearch -exact -index 0 $pads $inst]
+        if {$action eq "remove"} {
+          $inst setDoNotTouch 0
+          set in_net [[$inst findITerm A] getNet]
+          set out_net [output_net_of $inst]
+          move_loads [lmap iterm [$out_net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set iterm
+          }] $in_net
+          odb::dbInst_destroy $inst
+          odb::dbNet_destroy $out_net
+          lappend reroute $in_net
+          set pads [lreplace $pads $index_of $index_of]
+          incr removed
+        } else {
+          $inst setDoNotTouch 0
+          $inst swapMaster [[ord::get_db] findMaster $action]
+          $inst setDoNotTouch 1
+          lset pads $index_of [list $inst [dict get $delays $action]]
+          incr swapped
+        }
+        set excess [expr {$excess - $best_saving}]
+        set floor [expr {$floor - $best_saving}]
+      }
+      puts [format "clock balance: %s %.3f to %.3f ns, %.3f ns over after the cuts" \
+        [sink_name $pin] $low $high $excess]
+    } elseif {$low < $eco_clk_earliest} {
+      set room [expr {min($eco_clk_earliest - $low, $eco_clk_latest - $high)}]
+      set cell {}
+      foreach pad $pad_cells {
+        set master [lindex $pad 0]
+        if {[dict get $delays $master] <= $room + $eco_clk_step} {
+          set cell $master
+          break
+        }
+      }
+      if {$cell eq {}} {
+        puts [format "clock balance: %s %.3f to %.3f ns, no delay cell fits %.3f ns" \
+          [sink_name $pin] $low $high $room]
+        continue
+      }
+      lassign [[$pin getInst] getLocation] x y
+      set pad_net [add_clock_cell $cell clk_eco_pad_$index [$pin getNet] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      move_loads [list $pin] $pad_net
+      set_dont_touch [get_cells clk_eco_pad_$index]
+      incr index
+      incr added
+      puts [format "clock balance: %s %.3f to %.3f ns, %s ahead (%.3f ns)" \
+        [sink_name $pin] $low $high $cell [dict get $delays $cell]]
+    }
+  }
+  puts "clock balance: [llength $groups] groups, $removed delay cells removed, $swapped made smaller, $added added"
+  return $reroute
+}
+
 # ROUNDS
 # A round repairs on the extracted routes, legalizes the new and resized cells with
 # the rest locked, routes their nets again and repairs antennas. The first round also
@@ -271,6 +480,7 @@ proc skew_failing_registers {} {
 # its new route. Widened in a pass of its own after the rounds, eight such nets broke
 # the slew limit in sign-off (full9).
 set over {}
+set balance_nets {}
 for {set round 0} {$round < $eco_rounds} {incr round} {
   set masters {}
   foreach inst [$block getInsts] {
@@ -286,6 +496,7 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     if {[file exists $edits]} {
       source $edits
     }
+    set balance_nets [rebalance_clk_gates]
     split_long_quiet_lines
     repair_design -slew_margin $slew_margin
     repair_timing_holding_test_trees -setup -setup_margin $eco_setup_margin
@@ -346,6 +557,11 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
       }
     }
   }
+  # Nets that lost a delay cell in the clock balance
+  foreach net $balance_nets {
+    dict set nets [$net getName] $net
+  }
+  set balance_nets {}
   foreach net [dict values $nets] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

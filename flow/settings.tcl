@@ -77,7 +77,7 @@ set reset_inverter sky130_fd_sc_hd__inv_4
 set reset_leaf_fanout 12
 set reset_leaf_span 300.0          ;# um, half perimeter of a leaf group at most
 set reset_branch_fanout 4
-set reset_top_fanout 6            ;# parts below the root buffer
+set reset_top_fanout 3            ;# parts below the root buffer
 set reset_split_gap 50.0          ;# um, a gap this wide between pins takes the cut
 set reset_branch_reach 500.0       ;# um from a buffer to the next before a repeater
 set reset_insertion_max 5.0        ;# ns from the top buffer to every reset pin, slow corner
@@ -104,6 +104,11 @@ set gate_leaf_span 150.0           ;# um, half perimeter of a leaf group at most
 set gate_leaf_groups 24            ;# more groups go to the tree builder
 set gate_trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set gate_leaf_buffer sky130_fd_sc_hd__clkbuf_8
+set gate_trunk_wire 1300.0         ;# um, spanning tree of the gate and its leaves on one trunk net
+set gate_branch_leaves 12          ;# leaves on one trunk or branch buffer
+set gate_branch_span 600.0         ;# um, half perimeter of a branch's leaves at most
+set gate_branch_reach 800.0        ;# um from the trunk to a branch buffer before a repeater
+set gate_branch_buffer sky130_fd_sc_hd__clkbuf_16
 set pad_cells {{sky130_fd_sc_hd__clkdlybuf4s50_2 1.2} {sky130_fd_sc_hd__clkdlybuf4s25_2 0.8} {sky130_fd_sc_hd__clkdlybuf4s18_2 0.6} {sky130_fd_sc_hd__clkbuf_8 0.3}}
 set balance_tolerance 0.15
 set balance_target_clk 3.85        ;# ns, placement estimate, latest window centre of a clk tap
@@ -158,3 +163,6 @@ set eco_setup_margin 0.02          ;# sign-off's own extraction reads a few ps a
 set eco_delay_cell sky130_fd_sc_hd__dlygate4sd1_1
 set antenna_eco_rounds 3
 set eco_rounds 6
+set eco_clk_latest 4.40            ;# ns at ss on sign-off's extraction, latest clk register of a gate
+set eco_clk_earliest 4.05          ;# ns, the same for the earliest
+set eco_clk_step 0.08              ;# ns a step of the clock balance may pass its aim by
