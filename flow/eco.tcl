@@ -1,5 +1,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
+# The ECO's own settings, beside those in settings.tcl
+set quiet_detour 2.0               ;# routed over straight length above which a long low-rule net is lifted
+set eco_clk_skew_latest 4.15       ;# ns, latest clk register that the useful-skew step may delay
+
 set ::clock_tree_built 1
 load_stage 4_3_fill all
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -62,6 +66,7 @@ if {[$block findNonDefaultRule quiet_low_spacing] eq "NULL"} {
   create_ndr -name quiet_low_spacing -spacing $quiet_low_spacing -width $quiet_low_width
 }
 set widened {}
+set quiet_lifted {}
 proc quiet_nets_over {stage round ceiling} {
   global results reports coupling_script extract_script
   write_quiet_table $results/quiet_nets.tsv
@@ -102,12 +107,17 @@ proc quiet_nets_over {stage round ceiling} {
 # there, and 0.305 with the widest spacing on met1 and met2, against 0.338 with the
 # wide spacing there (runs/closure_10).
 proc widen_quiet_nets {names {lower 0}} {
-  global block widened quiet_layers quiet_low_layers
+  global block widened quiet_layers quiet_low_layers quiet_lifted
   foreach name $names {
     set net [$block findNet $name]
     set rule [$net getNonDefaultRule]
     set rule_name [expr {$rule eq "NULL" ? "" : [$rule getName]}]
-    if {$rule_name eq "quiet_trunk_spacing"} {
+    if {$name in $quiet_lifted} {
+      assign_ndr -ndr quiet_widest_spacing -net $name
+      if {$name ni $widened} {
+        lappend widened $name
+      }
+    } elseif {$rule_name eq "quiet_trunk_spacing"} {
       set_net_routing -layers $quiet_low_layers [get_nets $name]
     } elseif {($lower && $rule_name in {quiet_wide_spacing quiet_widest_spacing}) || $rule_name eq "quiet_low_spacing"} {
       assign_ndr -ndr quiet_low_spacing -net $name
@@ -212,19 +222,61 @@ proc split_long_quiet_lines {} {
   puts "eco: $split long quiet lines split"
 }
 
+# DETOURS
+# A low-rule net with several loads can detour as far round the congestion on met1
+# and met2 as a single line does, and a split does not stop it. A reset branch of the
+# clk_h tree whose buffer and four loads lie within 0.8 mm of wire ran 2.12 mm there,
+# and two of its loads read 1.08 ns of slew at ss (trial layout of 9c12a67, limit
+# 0.75). Such a net, routed over quiet_low_wire_max and over quiet_detour times the
+# shortest tree of straight wires joining its pins, is routed again on met3 and met4
+# with the wide rule, and the coupling rounds widen it there rather than lower it.
+proc lift_detoured_quiet_nets {} {
+  global block quiet_low_wire_max quiet_detour quiet_layers quiet_lifted
+  set dbu [$block getDbUnitsPerMicron]
+  foreach net [quiet_nets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ni {quiet_low_spacing quiet_trunk_spacing} || [$net getWire] eq "NULL"} continue
+    set length [expr {double([[$net getWire] getLength]) / $dbu}]
+    if {$length <= $quiet_low_wire_max} continue
+    set points {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend points [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads < 2} continue
+    set shortest [spanning_length $points]
+    if {$length <= $quiet_detour * $shortest} continue
+    set name [$net getName]
+    assign_ndr -ndr quiet_wide_spacing -net $name
+    set_net_routing -layers $quiet_layers [get_nets $name]
+    odb::dbWire_destroy [$net getWire]
+    lappend quiet_lifted $name
+    puts [format "eco: %s routed %.0f um on the low layers, %.0f um of straight tree, lifted to %s" \
+      $name $length $shortest $quiet_layers]
+  }
+  puts "eco: [llength $quiet_lifted] detoured quiet nets lifted"
+}
+
 # USEFUL SKEW
 # A register whose setup still fails after a round, while every path out of it keeps
 # at least 0.25 ns, moves behind a clock buffer at its leaf. The tree builder
 # leaves registers of one lane tree up to 0.36 ns apart, and the burst count of a
 # lane (four full adders after a compare) missed by 0.056 ns at ss on sign-off's
 # extraction where its outgoing paths kept 0.27 ns (first 1.2 layout). A register
-# whose clock already arrives within 0.6 ns of the insertion limit keeps its leaf,
-# since the buffer adds up to 0.3 ns there.
+# whose clock arrives later than eco_clk_skew_latest keeps its leaf, since the
+# buffer adds up to 0.3 ns there. The guard stood 0.6 ns below the insertion limit
+# until the clock balance of round 0 put every clk register at 3.95 ns or later; the
+# burst count of lane 1 then missed by 0.025 ns at ss with no register moved
+# (trial layout of 9c12a67).
 proc skew_failing_registers {} {
-  global block clock_latency_max_clk
+  global block eco_clk_skew_latest
   set skew_buffer sky130_fd_sc_hd__clkbuf_2
   set skew_out_slack 0.25
-  set skew_latest [expr {$clock_latency_max_clk - 0.6}]
+  set skew_latest $eco_clk_skew_latest
   set dbu [$block getDbUnitsPerMicron]
   set by_leaf {}
   foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
@@ -498,6 +550,7 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     }
     set balance_nets [rebalance_clk_gates]
     split_long_quiet_lines
+    lift_detoured_quiet_nets
     repair_design -slew_margin $slew_margin
     repair_timing_holding_test_trees -setup -setup_margin $eco_setup_margin
     repair_timing_holding_test_trees -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
@@ -568,6 +621,12 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     }
   }
   protect_quiet_nets
+  # A lifted net keeps its rule on met3 and met4, where protect_quiet_nets would
+  # lower it again by its span.
+  foreach name $quiet_lifted {
+    assign_ndr -ndr [expr {$name in $widened ? "quiet_widest_spacing" : "quiet_wide_spacing"}] -net $name
+    set_net_routing -layers $quiet_layers [get_nets $name]
+  }
   global_route -end_incremental
   detailed_route -bottom_routing_layer met1 -top_routing_layer $top_signal_layer \
     -output_drc $reports/eco_drc.rpt -verbose 1
