@@ -3,6 +3,8 @@ source [file join [file dirname [info script]] common.tcl]
 # The ECO's own settings, beside those in settings.tcl
 set quiet_detour 2.0               ;# routed over straight length above which a long low-rule net is lifted
 set eco_clk_skew_latest 4.15       ;# ns, latest clk register that the useful-skew step may delay
+set eco_divided_latest 4.60        ;# ns at ss on sign-off's extraction, latest register of a clk_h or clk_q tap
+set eco_divided_earliest 4.15      ;# ns, the same for the earliest
 
 set ::clock_tree_built 1
 load_stage 4_3_fill all
@@ -328,9 +330,8 @@ proc skew_failing_registers {} {
 # routes, from the coupling check just before: on full17's routes this session's
 # extraction put clk's latest register at 4.447 ns and sign-off's at 4.605. Round 0's
 # repairs then read that extraction too.
-proc clock_chain_ahead {pin} {
+proc clock_chain_ahead {net} {
   set chain {}
-  set net [$pin getNet]
   while {1} {
     set driver {}
     foreach iterm [$net getITerms] {
@@ -338,7 +339,7 @@ proc clock_chain_ahead {pin} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq {} || ![string match clk_*pad_* [$driver getName]]} break
+    if {$driver eq {} || ![string match clk_*pad* [$driver getName]]} break
     lappend chain $driver
     set net [[$driver findITerm A] getNet]
   }
@@ -353,8 +354,16 @@ proc pin_arrival {name} {
   return $arrival
 }
 
+proc pin_label {anchor} {
+  if {[string match *dbITerm* $anchor]} {
+    return [sink_name $anchor]
+  }
+  return [$anchor getName]
+}
+
 proc rebalance_clk_gates {} {
-  global block clock_gate_pattern pad_cells eco_clk_latest eco_clk_earliest eco_clk_step
+  global block clock_gate_pattern pad_cells eco_clk_latest eco_clk_earliest eco_clk_step \
+    eco_divided_latest eco_divided_earliest
   set dbu [$block getDbUnitsPerMicron]
   foreach {scene end} {func_slow max shift_slow max func_fast min shift_fast min} {
     read_spef -corner $scene $::results/quiet_check_$end.spef
@@ -363,7 +372,7 @@ proc rebalance_clk_gates {} {
   report_clock_windows
   # Delay of each delay-cell kind on the routes
   set measured {}
-  foreach inst [block_insts {string match clk_*pad_* [$inst getName]}] {
+  foreach inst [block_insts {string match clk_*pad* [$inst getName]}] {
     set name [$inst getName]
     dict lappend measured [[$inst getMaster] getName] \
       [expr {[pin_arrival $name/X] - [pin_arrival $name/A]}]
@@ -382,9 +391,10 @@ proc rebalance_clk_gates {} {
   # the ungated clk registers
   set groups {}
   foreach inst [block_insts {string match $::clock_gate_pattern [[$inst getMaster] getName]}] {
-    lassign [clock_chain_ahead [$inst findITerm CLK]] chain tap
+    set pin [$inst findITerm CLK]
+    lassign [clock_chain_ahead [$pin getNet]] chain tap
     if {![string match *clk_gate_tap* [$tap getName]]} continue
-    lappend groups [list [$inst findITerm CLK] [clock_sinks [[$inst findITerm GCLK] getNet]] $chain]
+    lappend groups [list clk $pin [clock_sinks [[$inst findITerm GCLK] getNet]] $chain]
   }
   set register_root [$block findInst clk_register_root]
   set nets [list [output_net_of $register_root]]
@@ -411,34 +421,54 @@ proc rebalance_clk_gates {} {
           if {![$iterm isInputSignal]} continue
           set iterm
         }] 0]
-        lassign [clock_chain_ahead $input] chain
-        lappend groups [list $input [clock_sinks $net] $chain]
+        lassign [clock_chain_ahead [$input getNet]] chain
+        lappend groups [list clk $input [clock_sinks $net] $chain]
       }
     }
     set nets $next
+  }
+  # Each tap of clk_h and clk_q, past the delay cells behind it. On the trial layout
+  # one SRAM's two clock pins hung on taps 0.69 ns apart, the later one behind a
+  # delay cell that placement had put in.
+  foreach inst [block_insts {regexp {^clk_[hq]_tap_\d+$} [$inst getName]}] {
+    set clock [expr {[string match clk_h_* [$inst getName]] ? "clk_h" : "clk_q"}]
+    set net [output_net_of $inst]
+    while {1} {
+      set loads [lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set iterm
+      }]
+      if {[llength $loads] != 1 || ![string match clk_*pad* [[[lindex $loads 0] getInst] getName]]} break
+      set net [output_net_of [[lindex $loads 0] getInst]]
+    }
+    lassign [clock_chain_ahead $net] chain
+    lappend groups [list $clock $net [clock_sinks $net] $chain]
   }
   set removed 0
   set swapped 0
   set added 0
   set reroute {}
   set index 0
+  set aims [dict create clk [list $eco_clk_earliest $eco_clk_latest] \
+    clk_h [list $eco_divided_earliest $eco_divided_latest] clk_q [list $eco_divided_earliest $eco_divided_latest]]
   foreach group $groups {
-    lassign $group pin sinks chain
+    lassign $group clock pin sinks chain
+    lassign [dict get $aims $clock] earliest latest
     if {![llength $sinks]} continue
     set arrivals [lmap iterm $sinks {pin_arrival [sink_name $iterm]}]
     set low [tcl::mathfunc::min {*}$arrivals]
     set high [tcl::mathfunc::max {*}$arrivals]
-    if {$high > $eco_clk_latest && [llength $chain]} {
+    if {$high > $latest && [llength $chain]} {
       # Each step takes the cut, a removal or a smaller delay cell, that leaves least
       # over the aim and then passes it least. A step may pass the aim by
       # eco_clk_step, or by more while the gate's earliest register stays at
       # eco_clk_earliest or later.
-      set excess [expr {$high - $eco_clk_latest}]
+      set excess [expr {$high - $latest}]
       set pads [lmap inst $chain {
         set name [$inst getName]
         list $inst [expr {[pin_arrival $name/X] - [pin_arrival $name/A]}]
       }]
-      set floor [expr {$low - $eco_clk_earliest}]
+      set floor [expr {$low - $earliest}]
       while {$excess > $eco_clk_step} {
         set best {}
         set best_saving 0.0
@@ -490,9 +520,9 @@ proc rebalance_clk_gates {} {
         set floor [expr {$floor - $best_saving}]
       }
       puts [format "clock balance: %s %.3f to %.3f ns, %.3f ns over after the cuts" \
-        [sink_name $pin] $low $high $excess]
-    } elseif {$low < $eco_clk_earliest} {
-      set room [expr {min($eco_clk_earliest - $low, $eco_clk_latest - $high)}]
+        [pin_label $pin] $low $high $excess]
+    } elseif {$low < $earliest} {
+      set room [expr {min($earliest - $low, $latest - $high)}]
       set cell {}
       foreach pad $pad_cells {
         set master [lindex $pad 0]
@@ -503,18 +533,28 @@ proc rebalance_clk_gates {} {
       }
       if {$cell eq {}} {
         puts [format "clock balance: %s %.3f to %.3f ns, no delay cell fits %.3f ns" \
-          [sink_name $pin] $low $high $room]
+          [pin_label $pin] $low $high $room]
         continue
       }
-      lassign [[$pin getInst] getLocation] x y
-      set pad_net [add_clock_cell $cell clk_eco_pad_$index [$pin getNet] \
+      if {[string match *dbITerm* $pin]} {
+        set moved [list $pin]
+        set in_net [$pin getNet]
+      } else {
+        set moved [lmap iterm [$pin getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set iterm
+        }]
+        set in_net $pin
+      }
+      lassign [[[lindex $moved 0] getInst] getLocation] x y
+      set pad_net [add_clock_cell $cell clk_eco_pad_$index $in_net \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-      move_loads [list $pin] $pad_net
+      move_loads $moved $pad_net
       set_dont_touch [get_cells clk_eco_pad_$index]
       incr index
       incr added
       puts [format "clock balance: %s %.3f to %.3f ns, %s ahead (%.3f ns)" \
-        [sink_name $pin] $low $high $cell [dict get $delays $cell]]
+        [pin_label $pin] $low $high $cell [dict get $delays $cell]]
     }
   }
   puts "clock balance: [llength $groups] groups, $removed delay cells removed, $swapped made smaller, $added added"
