@@ -228,7 +228,7 @@ along those layers' own directions.
 
 A mirror moves the notch with the pins, so the MAC always sits with its stream
 port against the notch's vertical edge, and it must be mirrored the same way
-or have that port on the matching side. The expected placement is a pair of R0 and MY copies
+or have that port on the matching side. We expect a pair of R0 and MY copies
 side by side, AXI edges facing each other across the PCIe controller and the
 two notches at the outer corners. Such a pair keeps the met5 straps at the
 same heights in both copies. Under MX and R180 the straps move against the
@@ -364,7 +364,7 @@ Full7 measured 1.20% (21.6 mV) on VDD and 1.16% (20.8 mV) on VSS at the
 workload, with the worst point at (1764.56, 2521.44) in the upper leg, which
 is fed from the west edge alone. full15 measured 1.21% (21.7 mV) on VDD and
 1.16% (20.9 mV) on VSS, with the worst point at (1791.24, 2216.80). The drops of the block and the chip grid add,
-so the limit of 3% per rail is split as follows:
+so we split the limit of 3% per rail as follows:
 
 .. list-table::
    :header-rows: 1

@@ -32,12 +32,12 @@ writes it before reading it. The operands of ``%`` are signed 32-bit values that
 are never negative here (11.4.2, 11.8.1), so the cast back to ``LANE_W`` bits
 (6.24.1) only drops zeros. The construct is legal and has one meaning.
 
-``tests/cases/reader_loop_local.sv`` holds the pick alone. It was simulated for
-all 64 input values in Icarus Verilog, and so was the netlist that read_slang
+``tests/cases/reader_loop_local.sv`` holds the pick alone. We simulated it for
+all 64 input values in Icarus Verilog, and simulated the netlist that read_slang
 and ``proc`` make of it the same way. The two listings are identical, so the
 reader takes this construct as the language does.
 
-The pick was still rewritten, and the commit pick of the write master that has the
+We still rewrote the pick, and the commit pick of the write master that has the
 same form, as a rotated request vector (``{asking, asking}[offer_pointer +: NL]``)
 with a fixed-priority search and the lane as pointer plus offset, every variable
 at module level. The block-local variables of the byte shifter, the

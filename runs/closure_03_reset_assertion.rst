@@ -65,7 +65,7 @@ or the session stops.
 Results
 -------
 
-The check ran on the final layout of sign-off run full4 (``pnr/final.def``,
+We ran the check on the final layout of sign-off run full4 (``pnr/final.def``,
 built from commit d7a3c87), with ``CHECK_LAYOUT`` set to that file and
 ``CHECK_PARASITICS`` to the run's ``signoff/full4/parasitics``. The ss SPEF was
 extracted with the max rules and the ff one with the min rules. Each session took
@@ -209,7 +209,7 @@ failure (recovery, -1.3649 ns from ``por_n`` to the reset pin of
 Registers behind the failing ends
 ---------------------------------
 
-``make reset-report`` ran again with the listing, on the same layout and
+We ran ``make reset-report`` again with the listing, on the same layout and
 SPEFs. The worst paths and verdict lines did not change. The listing names more
 registers than the verdict line, which counts only the register on the worst
 path of each end. The head of the func listing at ss:
@@ -365,7 +365,7 @@ are built by ``flow/reset_tree.tcl`` (``closure_02_reset_trees.rst``). The
 configuration registers of ``mac_rst_n`` keep their asynchronous clear, since
 their gated clock would not act on a synchronous one, and meet on the new trees.
 
-``make reset-report`` ran on layout run11 (the RTL of 4d53ffa before its last
+We ran ``make reset-report`` on layout run11 (the RTL of 4d53ffa before its last
 two edits, the slot-owner vectors and the gate on ``sa_ready``, which clear
 nothing new), with the layout's own SPEF for both corners. Worst setup and hold
 of each reset in func, all ends:

@@ -4,8 +4,8 @@ Area breakdown and hold repair
 Synthesis gave 78,749 standard cells of 1.215 mm2 (the 14 SRAMs left out). The
 routed layout of commit d7a3c87, signed off as full4, holds 171,854 standard cells
 of 1.781 mm2, or 1.711 mm2 without the 55,629 tap cells, which is the cell area
-that sign-off reports. That growth is split here by the kind of cell and by the
-stage that added it, with a check of whether hold repair in a session with both corners
+that sign-off reports. We split that growth by the kind of cell and by the stage
+that added it, and checked whether hold repair in a session with both corners
 loaded pads paths that sign-off, one corner at a time, does not see failing.
 
 What was run
@@ -300,7 +300,7 @@ Two of the three changes went into the flow (commits 6cd18e1 and 0641e22):
 Port budgets per corner were not tried, and the AXI output buffers that come
 from them stay.
 
-``scripts/area_breakdown.tcl`` ran on the stage databases of the layout of
+We ran ``scripts/area_breakdown.tcl`` on the stage databases of the layout of
 the whole sign-off run (``signoff_03_closure.rst``, commit 4eb8616). That layout
 also holds the reset trees of ``closure_02``, which are the class "other" below
 (1,870 buffers and inverters). The synthesized netlist there has 78,438 cells

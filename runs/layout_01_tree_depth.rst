@@ -2,7 +2,7 @@ Clock tree depth
 ================
 
 The tree builder gave insertion delays of 6.2 to 6.6 ns on earlier runs, against
-limits of 4.5 ns on clk and 5.0 ns on clk_h and clk_q. The cause was sought on
+limits of 4.5 ns on clk and 5.0 ns on clk_h and clk_q. We looked for the cause on
 the full-size throw-away netlist (82.8k cells, 34,560 registers on clk, 1,523 clock
 pins on clk_h with the 28 SRAM pins, 711 on clk_q), placed with the committed flow.
 
@@ -63,7 +63,7 @@ Fix
 * Clock wires are estimated on met3 and met4, the layers they are routed on
   (``clock_wire_layers``), rather than on met3 alone.
 * The builder is given small nets only: the ungated clk registers, each gate's
-  output, one net per clk_h tap and the clk_q mux. The top of each clock is the flow's
+  output, one net per clk_h tap and the clk_q mux. The top of each clock is our
   own (see ``layout_03_taps.rst``).
 
 Before the tree stage was rebuilt, the all-in-one build gave leaf windows of 8.39

@@ -19,7 +19,7 @@ Placement repair had put a slew buffer (``load_slew40242``) between each divider
 flop and its mux, so the search found no flop, the divider was left among the clk
 registers, and the builder hung it on a leaf of the clk tree. Every delay cell in
 front of the clk registers then sat in front of the divider too, and clk_h and
-clk_q followed clk. The same fault showed on the first balanced run, where every
+clk_q followed clk. The same fault showed on our first balanced run, where every
 tree moved by 0.82 ns in every round and ended at 11 to 23 ns.
 
 The slew buffer was also slow in its own right. With the buffer taken out and the

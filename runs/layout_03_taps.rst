@@ -34,8 +34,8 @@ Structure
    clock tree: 34 taps
    clock tree: clk_h_out hangs on clknet_0_clk_h_tap_17 through sky130_fd_sc_hd__clkinv_8, near the register behind m_axi_wr_wvalid
 
-Findings on the way
--------------------
+What we learned on the way
+--------------------------
 
 * A balanced binary tree of inverters over the clk_h groups was slower than the
   builder (up to 8.5 ns), because each node sat at its group's centre and the paths

@@ -3,8 +3,8 @@ Sign-off faults on the routed layout
 
 A sign-off run on the routed layout of commit fb33a88 failed four layout checks:
 antenna, electrical (slew and port buffers), clocks (clock-pin slew) and slack. Its
-DRC, stopped before the end, had found npc.2 errors. Each was traced to its stage and
-the flow changed. Five full runs of ``make route eco gds views THREADS=8`` followed.
+DRC, stopped before the end, had found npc.2 errors. We traced each to its stage and
+changed the flow. Five full runs of ``make route eco gds views THREADS=8`` followed.
 The first three each had a netlist synthesized afresh from the RTL of the day (78,348,
 78,811 and 78,599 instances), and the last two kept the third's, so small differences
 between the first three also come from the netlist.

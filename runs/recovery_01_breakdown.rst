@@ -4,9 +4,9 @@ Power and area breakdown of release 1.1
 Release 1.1 is the layout of run full15 (commit 6edae7d). Sign-off puts its power
 at 354.44 mW at the tt corner with the workload's activity and its own extraction,
 which is 284.44 mW of per-instance power and 5 mW for each of the 14 SRAMs. Its
-cell area is 1.70712 mm2 without taps. Before any recovery, both are split here
-by class and by unit, with the candidate changes ranked by what the tables
-say each would save.
+cell area is 1.70712 mm2 without taps. Before recovering power and area we split
+both by class and by unit, and ranked the candidate changes by what the tables say
+each would save.
 
 What was run
 ------------

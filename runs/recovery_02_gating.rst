@@ -3,7 +3,7 @@ Clock gating of the enable banks
 
 Release 1.1 clocked 23,179 registers with a data enable on every cycle, and
 the lane beat buffers alone held 14,016 of them (``recovery_01_breakdown.rst``).
-The banks that load under an enable now stand behind clock gates, so that they
+We put the banks that load under an enable behind clock gates, so that they
 are clocked only when they load and synthesis maps plain scan flops in place
 of enable flops. The structure is in ``doc/plan.rst`` (Clock gating), and the
 review of it in ``doc/design_review.rst`` (G1 to G13).
@@ -142,7 +142,7 @@ buffer entries, which are now clocked only when written, and area by
 * **clk insertion and skew.** The latest clk registers are quarter-entry
   banks of the beat buffers, at 4.756 ns where their taps stood at 3.96 ns at
   placement. Their trees grow by 0.8 ns in routing, against 0.45 to 0.55 ns
-  for the other taps. Why was not found in this pass; the routes of
+  for the other taps. We did not find why in the time we had; the routes of
   these small trees in the dense beat buffer area are the first place to look.
 * **Setup on lane 1's burst count.** The path through four full adders of
   ``burst_rem`` keeps missing after the ECO (-0.056, -0.280 and -0.175 ns on
@@ -196,7 +196,7 @@ elaboration as memories with one write port per gated clock, eleven in all.
 So three equivalent mutants count as misses in 1.2, and the draws sit at
 26 of 30 (limit 26) and 18 of 20.
 
-Each survivor was settled outside the sign-off command, in scratch runs that
+We settled each survivor outside the sign-off command, in scratch runs that
 are not part of the project's checks:
 
 .. csv-table::
@@ -205,7 +205,7 @@ are not part of the project's checks:
    "2 (all)", "no", "miter of the parser and its mutant in sby: ``in_ready`` differs 4 clk edges after reset", "The packet is dropped one cycle early only when the host reset rises on the clk_h edge right after a BIND or RETIRE, with the header still in decode. It shows at the pins as ``s_axis_tready`` one cycle sooner, with both ingress entries full. The nearest reset edge in the bench comes 245 cycles after a bind."
    "9 (all)", "yes", "Yosys equiv_make, equiv_simple and equiv_induct on the event port (839 of 839 cells), with a mutant forced the other way failing", "The forced value is used only when ``running`` is already 1."
    "19 (all)", "yes", "k-induction in sby on the phase register with the hole map as reader", "Bit 53 (``pk_op[1]``) differs only while ``pk_valid`` is 0, and the hole map reads ``pk_op`` only under ``pk_valid && pk_ready``."
-   "25 (all)", "not proved", "reading of the parser and lane code, and a count of dispatch-cycle last beats over the twelve bench runs (none in lane 1)", "The mutant acts only on a last beat with the bad flag in lane 1's dispatch cycle while the lane is not sinking. On that reading the parser holds a packet's first beat one cycle behind the dispatch, so no such beat arrives."
+   "25 (all)", "not proved", "reading of the parser and lane code, and a count of dispatch-cycle last beats over the twelve bench runs (none in lane 1)", "The mutant acts only on a last beat with the bad flag in lane 1's dispatch cycle while the lane is not sinking. By our reading the parser holds a packet's first beat one cycle behind the dispatch, so no such beat arrives."
    "103 (control)", "yes", "k-induction in sby on the parser with its register bank, with a cover that reaches ``follow_push``", "``route_mark`` is read only on follow beats, and every follow beat comes after a decision, which loads it."
    "109 (control)", "yes", "the same sby proof as 103", "A write beat enters decode only with ``rw_valid`` and ``cfg_busy`` both 0, and neither can rise while it waits."
 

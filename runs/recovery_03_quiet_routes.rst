@@ -5,7 +5,7 @@ The reset, ``scan_en`` and ``test_mode`` nets must keep their coupling below
 0.33 of the supply on sign-off's extraction at ss with max RC and at ff with
 min RC (``doc/plan.rst``). In release 1.1 only the ECO got them there: full15's
 ECO cleared the last net in the fifth of its six rounds, with a rule chosen on
-one net of one layout (``closure_10_holes_low_layers.rst``). The aim was rules
+one net of one layout (``closure_10_holes_low_layers.rst``). We wanted rules
 that hold from detailed routing, so that the ECO only has to keep the result.
 
 What was run

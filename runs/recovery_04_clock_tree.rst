@@ -2,8 +2,8 @@ Recovery 04: the gated clk trees
 ================================
 
 full16b missed the clk insertion limit (4.756 ns against 4.5 at ss with max
-RC) and the skew limit (0.824 ns against 0.6), and three setup ends. The flow
-of 9e8baa9 was rebuilt on a new machine (make route and make eco at eight
+RC) and the skew limit (0.824 ns against 0.6), and three setup ends. We
+rebuilt the flow of 9e8baa9 on a new machine (make route and make eco at eight
 threads) and it gave the same ECO result as full16b: setup -0.283 ns on the
 layout tool's extraction, hold +0.081 ns, and six slew misses over both modes
 on three pins of one reset net.
@@ -11,8 +11,8 @@ on three pins of one reset net.
 Where the time goes
 -------------------
 
-Every clk gate's branch was timed at placement and again on the routes, read
-with the ECO's extraction at max RC, and the growth split into the part above
+We timed every clk gate's branch at placement and again on the routes, read
+with the ECO's extraction at max RC, and split the growth into the part above
 the gate's clock pin, the gate, and the part below.
 
 .. csv-table:: Growth from placement to routes, flow of 9e8baa9, mean per gate (ns)
@@ -71,8 +71,8 @@ with sign-off's extraction at max RC, before any ECO.
 
 In b10 the flat trees of the widest banks (parser decode and skid, ingress
 entries, lane dispatch, over 1.6 mm) took 0.35 to 0.6 ns more below the gate
-once routed than at placement, more than the builder's trees of t5. t5's
-structure was kept and the root buffer taken out, which moved the latest clk tap
+once routed than at placement, more than the builder's trees of t5. We kept
+t5's structure and took the root buffer out, which moved the latest clk tap
 before balancing from 3.869 to 3.639 ns at placement.
 
 full17

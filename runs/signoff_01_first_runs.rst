@@ -1,7 +1,7 @@
 Sign-off runs full1 and full2
 =============================
 
-The whole sign-off ran twice on full-size layouts before the last one.
+We ran the whole sign-off twice on full-size layouts before the last one.
 Both runs were stopped once their figures had been read, during the KLayout
 DRC, to free the machine for the next layout.
 

@@ -3,7 +3,7 @@ Trial synthesis
 
 The lane count ``NUM_LANES`` sets most of the block's size, since each lane
 carries a 48-beat FIFO of flip-flops, an address generator, a splitter and a
-byte shifter. The block was synthesized at 2, 3, 4 and 5 lanes to find the
+byte shifter. We synthesized the block at 2, 3, 4 and 5 lanes to find the
 count that comes nearest the planned 85,000 cells. The value was set for the
 trial only (``make synth-trial``, results in ``build/synth/trial/lanes_N``),
 and the RTL default was left as it is.
@@ -64,7 +64,7 @@ out of reach. The synthesis then builds for what it can reach and the whole
 design comes out slower, so the step from three to four lanes is larger than
 the logic alone explains.
 
-To find the long RTL paths, the two-lane netlist was timed at the slow corner
+To find the long RTL paths we timed the two-lane netlist at the slow corner
 with ideal clocks, after buffering every net that reaches eight or more
 register pins. Paths from clk into clk_h and clk_q have one clk period, as
 every crossing does.
@@ -126,7 +126,7 @@ At four lanes the address generator's divide step was the worst path (from
 and a register that holds the selected stream's values from dispatch on
 would take the select off this path and off the multiply too.
 
-The fixes proposed for the units:
+The fixes we suggest to the units' authors:
 
 - ``zcp_splitter``: step the page number from a registered line-end flag.
 - ``zcp_lane``: keep a registered copy of ``h_tick`` near each use, or
