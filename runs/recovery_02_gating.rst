@@ -208,11 +208,16 @@ are not part of the project's checks:
    "25 (all)", "not proved", "reading of the parser and lane code, and a count of dispatch-cycle last beats over the twelve bench runs (none in lane 1)", "The mutant acts only on a last beat with the bad flag in lane 1's dispatch cycle while the lane is not sinking. By our reading the parser holds a packet's first beat one cycle behind the dispatch, so no such beat arrives."
    "103 (control)", "yes", "k-induction in sby on the parser with its register bank, with a cover that reaches ``follow_push``", "``route_mark`` is read only on follow beats, and every follow beat comes after a decision, which loads it."
    "109 (control)", "yes", "the same sby proof as 103", "A write beat enters decode only with ``rw_valid`` and ``cfg_busy`` both 0, and neither can rise while it waits."
+   "31 (all, 9c12a67)", "no", "simulator probes over the twelve bench runs and extra seeds, and ``corners`` with lane 0's ``hs_ready`` forced low at four reset steps: the mutant fails on the two bad-flag steps (unexpected DROP events for packets 2594 and 2610) and passes on the two others", "The clear matters only when lane 0's final word still waits for the hole map as the host reset arrives, which needs the hole map to hold an earlier lane 0 word (two final words one clk_h apart, or a drop blocked by a full event queue). In the bench no lane 0 final word ever waits for ``hs_ready``, and at the 4 of 181 PCIe resets where ``hs_valid`` was high ``hs_ready`` was high too. That ordinary traffic can reach the case is reasoning only."
+   "111 (control, 9c12a67)", "yes", "k-induction in sby on two copies of the beat buffer, one allowed extra pushes only during a flush (223 s), with a control where the extra push may come without a flush failing at step 2; the bench passes with 22 such pushes in ``corners``", "``abandon`` implies ``finish`` and ``fifo_flush``, and the flush branch of the pointers wins over the push, so only the uncounted entry at the old write pointer is written, which is never read before it is written again."
 
 Survivor 2 needs a bench case that releases ``pcie_rst_n`` so that the host
 reset reaches the parser on the clk_h edge after a frame-start BIND, with the
 ingress backlogged, and compares ``s_axis_tready`` cycle by cycle. The locked
-bench cannot take it in this release. Survivor 25 has no formal proof.
+bench cannot take it in this release. Survivor 31 needs a case that holds
+lane 0's final word for the hole map (a drop with the event queue full) when
+``pcie_rst_n`` falls, and the same holds for it. Survivor 25 has no formal
+proof.
 
 Not checked
 -----------

@@ -221,8 +221,9 @@ The lock, design, bench, coverage and mutant checks passed on it (commit
 survivors 9, 19, 103 and 109 of the earlier draw equivalent, as the scratch
 proofs of ``recovery_02_gating.rst`` had, and drew others in their place.
 The draws now catch 27 of 30 over all modules and 19 of 20 in control logic.
-The survivors are 2 and 25 as before, and two new ones whose reasons were not
-worked out in this pass:
+The survivors are 2 and 25 as before, and two new ones, whose reasons were
+worked out later (31 is a bench miss, 111 is equivalent; see the table in
+``recovery_02_gating.rst``):
 
 .. code-block:: text
 
