@@ -273,10 +273,12 @@ proc lift_detoured_quiet_nets {} {
 # buffer adds up to 0.3 ns there. The guard stood 0.6 ns below the insertion limit
 # until the clock balance of round 0 put every clk register at 3.95 ns or later; the
 # burst count of lane 1 then missed by 0.025 ns at ss with no register moved
-# (trial layout of 9c12a67).
+# (trial layout of 9c12a67). The buffer is a clkbuf_4: with the lower guard,
+# clkbuf_2 skew buffers took up to five registers and left their clock pins at
+# 161 ps of slew at tt, where sign-off allows 150 (full18).
 proc skew_failing_registers {} {
   global block eco_clk_skew_latest
-  set skew_buffer sky130_fd_sc_hd__clkbuf_2
+  set skew_buffer sky130_fd_sc_hd__clkbuf_4
   set skew_out_slack 0.25
   set skew_latest $eco_clk_skew_latest
   set dbu [$block getDbUnitsPerMicron]
