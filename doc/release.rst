@@ -12,18 +12,19 @@ Release 1.2
 Release 1.2 is the power and area recovery of 1.1: the same function, ports,
 clocks, outline, SRAMs and limits, with the register banks that load under an
 enable behind clock gates (``doc/plan.rst``, Clock gating). It is not
-released. Its latest layout, full17 (``make signoff`` of 04993ed from a clean
-checkout), meets the two goals of ``signoff/oswego_zcp.toml`` (239.06 mW and
-1.5108e6 um2 of cells) and passed 25 of the sign-off command's checks, DRC,
-LVS, routing, crossings, equivalence, gate-level simulation and mutants among
-them. The run gave SIGNOFF FAIL on the rtl check, setup (-0.028 ns) and slew,
-and the own clock, crossing and coupling reports fail at ss, as
-``signoff/pending`` and ``runs/recovery_04_clock_tree.rst`` say. No release
-run was made.
+released. Its latest layout, full18 (``make signoff`` of the RTL of 9c12a67,
+``runs/recovery_05_routed_balance.rst``), meets the two goals of
+``signoff/oswego_zcp.toml`` (238.63 mW and 1.5105e6 um2 of cells) and passed
+26 of the sign-off command's checks, slack, slew, rtl, DRC, LVS, routing,
+crossings, equivalence, gate-level simulation and mutants among them. The run
+gave SIGNOFF FAIL on ten register clock pins over 150 ps of slew at tt, behind
+two useful-skew buffers of the ECO, and on two pending rows that the layout
+no longer needed. The own clock report (clk insertion and skew), crossing
+report (one scan pair) and coupling report fail at ss. No release run was
+made.
 
 The RTL changed for 1.2, so its freeze commit is the latest that changes it
-(9c12a67, the gated arrays packed for the rtl check; full17 was made from the
-RTL before it), and 1.1 is still rebuilt from a checkout of 6edae7d with its own
+(9c12a67, the gated arrays packed for the rtl check), and 1.1 is still rebuilt from a checkout of 6edae7d with its own
 flow. A 1.2 release needs one ``make signoff`` from a clean checkout that gives
 SIGNOFF PASS by itself, then the release run on that layout.
 

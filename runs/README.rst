@@ -65,6 +65,9 @@ Records
 * ``recovery_04_clock_tree.rst``: where the gated clk trees lose their time,
   the star and flat gate trees, delay cells ahead of the gates, and the whole
   sign-off run of full17.
+* ``recovery_05_routed_balance.rst``: slew on long gate trunks and the reset
+  tops, the clock balance on the routes in the ECO, detoured quiet nets, and
+  the whole sign-off run of full18.
 
 Summary
 -------
@@ -320,6 +323,15 @@ tracks. DRC counts the router's violations. Area is the design area that the flo
      - 2,108
      - 0 (router)
      - 4,438,002
+   * - full18, ``make signoff`` of the RTL of 9c12a67, routes of bad5887, ECO of e005b5d (``recovery_05``)
+     - synthesized, 75,727 cells, two lanes, 445 clock gates
+     - whole sign-off (SIGNOFF FAIL, clock-pin slew at tt)
+     - +0.020 (sign-off)
+     - 0 (sign-off)
+     - +0.063 (sign-off)
+     - 129
+     - 0 (router)
+     - 4,437,776
 
 The hold figure of the first two rows is the estimate after detailed routing, before
 the ECO stage existed in its present form. The throw-away netlist had four lanes and

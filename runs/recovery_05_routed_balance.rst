@@ -133,3 +133,54 @@ trunk drives seven loads (0.37 pF, 0.622 ns), the repeater takes 0.672 ns
 with 0.567 ns of slew at its input, and no delay cell stands ahead of the gate
 that the balance could take out. On full17 the same trees, with one trunk
 over 1,565 um of route, read 0.62 ns of slew, within the limit.
+
+full18's sign-off run (two jobs) gave SIGNOFF FAIL with 26 checks passed:
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 21 items passed, 3516 s
+           fail pending/slew/func/ss_100C_1v60: nothing fails under the pending row ...: remove the row
+   FAIL  slack        45 of 46 items passed, 3520 s
+           fail pending/setup/func/ss_100C_1v60: nothing fails under the pending row ...: remove the row
+   FAIL  clocks       14 of 16 items passed, 4291 s
+           fail slew/func/tt_025C_1v80: 161.38 ps (at most 150), g_lane[1].u_lane/avail[2]$_DFFE_PN0P_/CLK; 10 of 31028 pins over
+   PASS  mutants      2 of 2 items passed, 6938 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF FAIL oswego_zcp (not signed off): 26 passed; failed: slack, clocks, electrical
+
+Setup is +0.020 ns (lane 1's burst count at ss) and hold +0.063 ns, and no
+pin is over the slew limit, so the slack and electrical rows of
+``signoff/pending`` are removed. The ten clock pins are the loads of two of
+the useful-skew step's buffers (``clk_skew_1`` and ``clk_skew_3``,
+``clkbuf_2`` with five registers each, 0.262 ns of slew at ss). With the
+guard at 4.15 ns the step moved 35 registers behind 13 buffers, where it had
+moved few before. The buffer is now a ``clkbuf_4`` (5712ec8).
+
+.. csv-table:: full17 and full18
+   :header: "Figure", "full17 (04993ed)", "full18 (9c12a67 RTL, e005b5d ECO)"
+
+   "Sign-off checks passed", 25, 26
+   "Setup at ss (ns)", -0.028, +0.020
+   "Hold at ff (ns)", +0.050, +0.063
+   "Pins over the slew limit", 69, 0
+   "Clock-pin slew at tt (ps)", "", "161.38 (10 pins)"
+   "power_mw", 239.06, 238.63
+   "cell_area_um2", 1.5108e6, 1.5105e6
+   "clk at ss (ns), own report", "3.875 to 4.605", "3.893 to 4.667"
+   "clk_h at ss (ns), own report", "4.238 to 4.735", "4.212 to 4.675"
+   "Crossing pairs over 0.6 ns at ss", 258, "1 (scan, 0.657)"
+   "Quiet nets over 0.33, ss and ff", "2 and 3", "1 and 2"
+   "Static drop, VDD and VSS", "0.66% and 0.63%", "0.66% and 0.63%"
+   "ECO time (s)", 1786, 2789
+
+The own checks after the sign-off run were run by name, since ``make
+signoff`` stops at the failing sign-off run: the clock report fails at ss
+(clk insertion and skew) and passes at ff, the crossing report fails at ss on
+one scan pair (``u_config/cfg_pt_length[23]`` to the miss handler's
+``candidate_vpn[0][8]``, worst functional pair 0.593 ns) and passes at ff,
+the reset-assertion report passes at both corners, the scan-shift simulation
+passes its 16 chains, the four-state check finds no unknown output, and the
+coupling report fails with ``net121155`` (``scan_en``) at 0.344 of the supply
+at ss and 0.370 at ff, 12 fF of it to a repeater net of the lane 0 page
+store's gate tree. Every one of these checks refused its bad inputs. The
+routing check passed at two jobs. Its peak memory was not logged in this run.
