@@ -5,7 +5,7 @@ These notes record the runs of the layout flow that decided something: what was 
 what the reports said, and what changed because of it. The flow itself is described
 by the Makefile, ``tools/pnr.mk`` and ``flow/``. Pictures of the latest run on the
 synthesized netlist are ``placed.png`` (cell density after detailed placement) and
-``routed.png`` (the clock wiring of the release layout).
+``routed.png`` (the clock wiring), both drawn from full18 by ``flow/picture.tcl``.
 
 Records
 -------
