@@ -184,3 +184,41 @@ coupling report fails with ``net121155`` (``scan_en``) at 0.344 of the supply
 at ss and 0.370 at ff, 12 fF of it to a repeater net of the lane 0 page
 store's gate tree. Every one of these checks refused its bad inputs. The
 routing check passed at two jobs. Its peak memory was not logged in this run.
+
+full19
+------
+
+full19 is the ECO of 5712ec8 (``clkbuf_4`` skew buffers) on full18's routes,
+made with ``make eco gds views THREADS=8`` in a checkout of 5712ec8 that held
+a copy of full18's stage results, so that the content stamps redid only the
+ECO and what follows it. Its ECO took 2,821 s and made the same clock balance,
+lifts and skew moves as full18's (35 registers behind 13 buffers). Only the
+slack, electrical and clocks checks were run on it (``signoff run
+--only slack,electrical,clocks``):
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 21 items passed, 573 s
+           fail pending/slew/func/ss_100C_1v60: nothing fails under the pending row ...: remove the row
+   FAIL  slack        45 of 46 items passed, 575 s
+           fail pending/setup/func/ss_100C_1v60: nothing fails under the pending row ...: remove the row
+   PASS  clocks       16 of 16 items passed, 1244 s
+
+The two failures are the pending rows that its checkout still held and that
+are now removed. Setup is +0.0055 ns at ss (func), hold +0.0638 ns at ff
+(shift), and no pin is over the slew limit. The own clock report at ss gives
+clk 3.897 to 4.673 ns (skew 0.776), clk_h 4.225 to 4.690 ns and clk_q 4.324
+to 4.538 ns. No whole sign-off, own crossing or coupling report and no
+release run was made on full19.
+
+Not done
+--------
+
+* No release run: neither full18 nor full19 has a whole SIGNOFF PASS.
+  full19 is the first 1.2 layout with no failing item in slack, electrical
+  and clocks, and its setup margin is thin (+0.0055 ns).
+* clk's insertion (4.673 ns) and skew (0.776 ns) at ss still miss the own
+  clock report, through the ingress entries' branched trees, and one scan
+  crossing pair and the coupling of one ``scan_en`` net miss at ss.
+* The ECO takes 46 to 47 minutes, which keeps CI over its 30-minute aim.
+* The peak memory of full18's checks was not logged.
