@@ -127,7 +127,8 @@ function-check:
 early-check: $(PNR_DIR)/2_3_detail_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/early
 
-# Router violations and negative slack of the last stage fail unless signoff/pending lists them.
+# Router violations and negative slack of the last stage fail unless a row of signoff/pending
+# allows the measured figures.
 route-check: eco
 	$(PYTHON) scripts/check_route.py --log $(ROUTE_LOG) --pending signoff/pending
 
@@ -135,7 +136,11 @@ route-check-fails:
 	@if $(PYTHON) scripts/check_route.py --log tests/cases/route_log_violations.log \
 	  --pending /dev/null > $(BUILD)/route_check_fails.log 2>&1; then \
 	  cat $(BUILD)/route_check_fails.log; echo "route check passed a log with violations"; exit 1; fi
-	@echo "route check refused tests/cases/route_log_violations.log as it should"
+	@if $(PYTHON) scripts/check_route.py --log tests/cases/route_log_wide_miss.log \
+	  --pending tests/cases/route_pending_small_miss.txt > $(BUILD)/route_check_beyond.log 2>&1; then \
+	  cat $(BUILD)/route_check_beyond.log; echo "route check passed a miss beyond its pending row"; exit 1; fi
+	@grep -q 'beyond the pending row' $(BUILD)/route_check_beyond.log || { cat $(BUILD)/route_check_beyond.log; exit 1; }
+	@echo "route check refused tests/cases/route_log_violations.log, and route_log_wide_miss.log against a smaller pending row, as it should"
 
 CI_STEPS := function-check synth route route-check views equivalence early-check check-floorplan \
   xcheck reset-report coupling-report route-check-fails check-floorplan-fails xcheck-fails reset-report-fails \

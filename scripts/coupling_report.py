@@ -116,7 +116,11 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--worst", type=int, default=20)
     parser.add_argument("--over", help="file for the names of the nets over the ceiling, as the table gives them")
+    parser.add_argument("--pending", help="pending list whose coupling_report row may hold this corner's misses")
+    parser.add_argument("--corner", help="corner name under which the pending row lists its misses")
     args = parser.parse_args()
+    if args.pending and not args.corner:
+        sys.exit("coupling report: FAIL, --pending needs --corner")
 
     nets = read_nets(args.nets)
     name_of, index_of, found, couplings, owner_of = read_spef(args.spef, set(nets))
@@ -159,8 +163,20 @@ def main():
         partner_text = ", ".join(f"{other} {value * 1e3:.1f}" for other, value in aggressors)
         lines.append(f"{share:6.3f} {tree:<9} {wire:8.4f} {cc:8.4f} {quiet:8.4f} {pin:8.4f}  {name}: {partner_text}")
     lines.append("")
-    if over:
-        lines.append(f"coupling report: FAIL, {len(over)} nets over {args.ceiling:.3f}, worst {rows[0][0]:.3f} on {rows[0][1]}")
+    allowed = pending_misses(args.pending, args.corner) if args.pending else None
+    verdict = 1 if over else 0
+    if over and allowed and len(over) <= allowed[0] and rows[0][0] <= allowed[1] + SHARE_TOLERANCE:
+        lines.append(f"coupling report: PENDING, {len(over)} nets over {args.ceiling:.3f}, worst {rows[0][0]:.3f} on"
+                     f" {rows[0][1]}, within the pending row's {allowed[0]} nets to {allowed[1]:.3f}")
+        verdict = 0
+    elif over:
+        limit = f" (pending row: {allowed[0]} nets to {allowed[1]:.3f})" if allowed else ""
+        lines.append(f"coupling report: FAIL, {len(over)} nets over {args.ceiling:.3f}, worst {rows[0][0]:.3f} on"
+                     f" {rows[0][1]}{limit}")
+    elif allowed:
+        lines.append(f"coupling report: FAIL, no net over {args.ceiling:.3f}, but the pending row lists"
+                     f" {allowed[0]} at {args.corner}; remove it")
+        verdict = 1
     else:
         lines.append(f"coupling report: PASS, worst {rows[0][0]:.3f} on {rows[0][1]}, ceiling {args.ceiling:.3f}")
     if args.over:
@@ -171,7 +187,29 @@ def main():
     with open(args.report, "w") as report:
         report.write(text)
     sys.stdout.write(text)
-    return 1 if over else 0
+    return verdict
+
+
+# A pending row reads "coupling_report CORNER=COUNT@WORST ... reason", one field for
+# each corner with misses. The measured worst share may exceed the row's by the
+# tolerance below, which is the last digit that the row gives.
+SHARE_TOLERANCE = 0.001
+
+
+def pending_misses(path, corner):
+    """Count and worst share that the coupling_report row allows at the corner, or None."""
+    with open(path) as rows:
+        for line in rows:
+            words = line.split()
+            if not words or words[0] != "coupling_report":
+                continue
+            for word in words[1:]:
+                match = re.fullmatch(r"([a-z0-9_]+)=(\d+)@([\d.]+)", word)
+                if not match:
+                    break
+                if match.group(1) == corner:
+                    return int(match.group(2)), float(match.group(3))
+    return None
 
 
 def node_name(node, name_of, owner_of, found):
