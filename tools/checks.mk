@@ -251,7 +251,7 @@ COUPLING_LAYOUT ?= $(PNR_DIR)/5_eco.def
 COUPLING_SPEF_ss_100C_1v60 ?= $(PNR_DIR)/5_eco_max.spef
 COUPLING_SPEF_ff_n40C_1v95 ?= $(PNR_DIR)/5_eco_min.spef
 
-# $(1) corner, $(2) SPEF, $(3) ceiling, $(4) report folder, $(5) work folder
+# $(1) corner, $(2) SPEF, $(3) ceiling, $(4) report folder, $(5) work folder, $(6) more options
 define coupling_check
 test -f "$(COUPLING_LAYOUT)" || { echo "coupling report: FAIL, no layout $(COUPLING_LAYOUT)"; exit 1; }; \
   test -f "$(2)" || { echo "coupling report: FAIL, no SPEF $(2)"; exit 1; }; \
@@ -261,26 +261,27 @@ test -f "$(COUPLING_LAYOUT)" || { echo "coupling report: FAIL, no layout $(COUPL
     { tail -5 $(5)/quiet_nets_$(1).log; echo "coupling report: FAIL, no table of quiet nets"; exit 1; }; \
   grep '^static nets' $(5)/quiet_nets_$(1).log; \
   $(PYTHON) scripts/coupling_report.py --spef $(2) --nets $(5)/quiet_nets_$(1).tsv --ceiling $(3) \
-    --report $(4)/coupling_report_$(1).txt
+    --report $(4)/coupling_report_$(1).txt $(6)
 endef
 
-# A miss listed under the key coupling_report in signoff/pending is printed with its
-# row and does not stop the build; any other failure does.
-COUPLING_PENDING_KEY := coupling_report
+# A corner passes when no quiet net is over the ceiling, or when its misses stay within
+# the corner's field of the coupling_report row in signoff/pending. Any other outcome,
+# a missing layout, SPEF or net table among them, fails.
+COUPLING_PENDING := signoff/pending
 
 coupling-report:
 	@failed=0; \
 	$(foreach corner,$(CHECK_CORNERS),\
-	  ( $(call coupling_check,$(corner),$(COUPLING_SPEF_$(corner)),$(COUPLING_CEILING),$(CHECK_REPORTS),$(CHECK_WORK)) ) \
+	  ( $(call coupling_check,$(corner),$(COUPLING_SPEF_$(corner)),$(COUPLING_CEILING),$(CHECK_REPORTS),$(CHECK_WORK),\
+	    --pending $(COUPLING_PENDING) --corner $(corner)) ) \
 	  || failed=$$((failed + 1)); ) \
 	echo "coupling-report: $$failed of $(words $(CHECK_CORNERS)) corners failed"; \
-	if [ $$failed -ne 0 ] && grep -q '^$(COUPLING_PENDING_KEY)[[:space:]]' signoff/pending 2>/dev/null; then \
-	  echo "coupling-report: the miss is listed in signoff/pending:"; grep '^$(COUPLING_PENDING_KEY)[[:space:]]' signoff/pending; \
-	  exit 0; fi; \
 	[ $$failed -eq 0 ]
 
 # The report must refuse the ss extraction against a ceiling that every coupled net
-# passes, and the same SPEF with its coupling capacitors taken out.
+# passes, the same SPEF with its coupling capacitors taken out, and that ceiling's
+# misses against a pending row that lists one net.
+COUPLING_SMALL_PENDING := tests/cases/coupling_pending_one_net.txt
 coupling-report-fails:
 	@mkdir -p $(CHECK_FAILS)
 	@if ( $(call coupling_check,$(FAILS_CORNER),$(COUPLING_SPEF_$(FAILS_CORNER)),0.01,$(CHECK_FAILS),$(CHECK_FAILS)) ) \
@@ -295,4 +296,9 @@ coupling-report-fails:
 	@grep '^coupling report: FAIL, .*no coupling capacitance' $(CHECK_FAILS)/coupling_ground.out || \
 	  { cat $(CHECK_FAILS)/coupling_ground.out; echo "coupling-report failed, but not for the missing coupling"; exit 1; }
 	@rm -f $(CHECK_FAILS)/ground_only.spef
-	@echo "coupling-report refused a ceiling of 0.01 and a SPEF without coupling, as it should"
+	@if ( $(call coupling_check,$(FAILS_CORNER),$(COUPLING_SPEF_$(FAILS_CORNER)),0.01,$(CHECK_FAILS),$(CHECK_FAILS),\
+	  --pending $(COUPLING_SMALL_PENDING) --corner $(FAILS_CORNER)) ) > $(CHECK_FAILS)/coupling_pending.out 2>&1; then \
+	  cat $(CHECK_FAILS)/coupling_pending.out; echo "coupling-report passed more misses than the pending row lists"; exit 1; fi
+	@grep '^coupling report: FAIL, [0-9]* nets over .*pending row' $(CHECK_FAILS)/coupling_pending.out || \
+	  { cat $(CHECK_FAILS)/coupling_pending.out; echo "coupling-report failed, but not against the pending row"; exit 1; }
+	@echo "coupling-report refused a ceiling of 0.01, a SPEF without coupling and misses beyond a pending row, as it should"
