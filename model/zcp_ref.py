@@ -154,7 +154,7 @@ def event_lost(count):
 class Packet:
     """A GVSP packet as the offload delivers it, one AXI4-Stream packet."""
 
-    def __init__(self, stream, fmt, block, packet_id, payload=b"", extended=False, bad=False):
+    def __init__(self, stream, fmt, block, packet_id, payload=b"", extended=False, bad=False, length=None):
         self.stream = stream
         self.fmt = fmt
         self.block = block
@@ -162,6 +162,10 @@ class Packet:
         self.payload = bytes(payload)
         self.extended = extended
         self.bad = bad
+        self.length = length           # bytes kept when the packet is cut short
+
+    def cut_header(self):
+        return self.extended and self.length is not None and self.length < 20
 
     def header(self):
         if self.extended:
@@ -172,13 +176,15 @@ class Packet:
                 + bytes([self.fmt]) + (self.packet_id & 0xFFFFFF).to_bytes(3, "big"))
 
     def beats(self):
-        wire = self.header() + self.payload
+        """(bytes, tlast, tuser, bytes beyond tkeep) per beat."""
+        whole = self.header() + self.payload
+        length = len(whole) if self.length is None else self.length
         beats = []
-        for start in range(0, len(wire), BEAT_BYTES):
-            chunk = wire[start:start + BEAT_BYTES]
-            last = start + BEAT_BYTES >= len(wire)
+        for start in range(0, length, BEAT_BYTES):
+            end = min(start + BEAT_BYTES, length)
+            last = start + BEAT_BYTES >= length
             user = self.stream | ((1 << 1) if (last and self.bad) else 0)
-            beats.append((chunk, last, user))
+            beats.append((whole[start:end], last, user, whole[end:start + BEAT_BYTES] if last else b""))
         return beats
 
 
@@ -661,6 +667,7 @@ class ZcpModel:
         self.events = EventLog()
         self.contexts = [[FrameContext(stream, number) for number in range(CONTEXTS_PER_STREAM)]
                          for stream in (0, 1)]
+        self.newest_block = [None, None]
         self.stimulus = []
         self.knobs = dict(DEFAULT_KNOBS)
         self.flags = 0
@@ -684,9 +691,9 @@ class ZcpModel:
         self.stimulus.append((op << 156) | ((argument & 0xFFFFFFF) << 128) | (data & ((1 << 128) - 1)))
 
     def emit_beats(self, beats):
-        for chunk, last, user in beats:
+        for chunk, last, user, *beyond in beats:
             keep = (1 << len(chunk)) - 1
-            padded = chunk + bytes([0xEE] * (BEAT_BYTES - len(chunk)))
+            padded = (chunk + b"".join(beyond) + bytes([0xEE] * BEAT_BYTES))[:BEAT_BYTES]
             data = int.from_bytes(padded, "little")
             self.emit(OP_BEAT, (int(last) << 18) | (user << 16) | keep, data)
             self.clock += 1
@@ -793,11 +800,14 @@ class ZcpModel:
         if not self.registers.enabled(stream):
             self.drop(stream, None, NO_CONTEXT, packet.packet_id)
             return
+        if packet.cut_header():
+            self.drop(stream, None, FORMAT, packet.packet_id, mask=ALL_BITS & ~PACKET_ID_BITS)
+            return
         if packet.fmt not in (FORMAT_LEADER, FORMAT_TRAILER, FORMAT_PAYLOAD):
             self.drop(stream, self.live_context(stream, packet.block), FORMAT, packet.packet_id,
                       mask=ALL_BITS & ~CONTEXT_BITS)
             return
-        context = self.find_context(stream, packet.block)
+        context = self.find_context(stream, packet)
         if context is None:
             self.drop(stream, None, NO_CONTEXT, packet.packet_id)
             return
@@ -815,16 +825,22 @@ class ZcpModel:
                 return context
         return None
 
-    def find_context(self, stream, block):
-        """The live context of the block, None for an ended block, or a new binding."""
-        contexts = self.contexts[stream]
-        live = self.live_context(stream, block)
+    def find_context(self, stream, packet):
+        """The live context of the block, a new binding for a newer block, else None."""
+        live = self.live_context(stream, packet.block)
         if live is not None:
             return live
-        for context in contexts:
-            if context.state == "ended" and context.block == block:
-                return None
-        return self.bind(stream, block)
+        if not self.newer(stream, packet):
+            return None
+        return self.bind(stream, packet.block)
+
+    def newer(self, stream, packet):
+        newest = self.newest_block[stream]
+        if newest is None:
+            return True
+        if packet.extended:
+            return packet.block > newest
+        return 1 <= ((packet.block - newest) & 0xFFFF) <= 0x7FFF
 
     def bind(self, stream, block):
         contexts = self.contexts[stream]
@@ -832,12 +848,12 @@ class ZcpModel:
                       key=lambda context: context.bound_order)
         if len(live) == 2:
             self.retire(live[0])
-        # The context bound longest ago is taken, so an ended block is remembered as long as possible.
         candidates = [context for context in contexts if context.state != "live"]
         context = min(candidates, key=lambda context: context.bound_order)
         geometry = self.registers.streams[stream]
         context.state = "live"
         context.block = block
+        self.newest_block[stream] = block
         context.bound_order = self.bind_counter
         self.bind_counter += 1
         context.count = geometry[PACKET_COUNT]
@@ -874,10 +890,11 @@ class ZcpModel:
                                     optional=optional or self.events_in_reset)
 
     def leader_or_trailer(self, context, packet, expected_id):
+        if packet.bad:
+            self.drop(context.stream, context, BAD_FLAG, packet.packet_id)
+            return
         if packet.packet_id != expected_id:
             self.drop(context.stream, context, BAD_ID, packet.packet_id)
-            return
-        if packet.bad:
             return
         context.bits.add(expected_id)
         self.check_complete(context)
@@ -886,7 +903,7 @@ class ZcpModel:
         stream = context.stream
         geometry = self.registers.streams[stream]
         if packet.packet_id == 0 or packet.packet_id > context.count:
-            self.drop(stream, context, BAD_ID, packet.packet_id)
+            self.drop(stream, context, BAD_FLAG if packet.bad else BAD_ID, packet.packet_id)
             return
         if packet.packet_id in context.bits:
             self.drop(stream, context, DUPLICATE, packet.packet_id)
@@ -1000,6 +1017,7 @@ class ZcpModel:
             self.events_in_reset = True
 
     def forget_contexts(self):
+        self.newest_block = [None, None]
         for stream in (0, 1):
             self.contexts[stream] = [FrameContext(stream, number) for number in range(CONTEXTS_PER_STREAM)]
 
@@ -1510,7 +1528,8 @@ def case_directed_errors():
                  packet_count=4, buffer_base=0x0001_0000, chunk_base=0x0002_0000)
     case.map_frame(1, PT_BASE_1, **short)
     case.write_registers(case.configure_stream(1, pt_base=PT_BASE_1, pt_length=0x13, **short))
-    frame_short = case.frame_packets(1, 0x0000_0000_0000_2400, 4, 1024, extended=True)
+    # The high word is that of the frame before, so that the block is newer.
+    frame_short = case.frame_packets(1, 0xDEAD_BEEF_0000_2400, 4, 1024, extended=True)
     case.send_all(frame_short)
     case.quiet()
     case.write_registers([(STREAM_REGISTER_BASE[1] + PT_LENGTH, PT_LENGTH_DEFAULT)])

@@ -3,7 +3,8 @@ set -e
 
 build=${BENCH_BUILD:-build/bench}
 period=${PERIOD_NS:-8.928}
-cases=${*:-"workload reset_por reset_mac reset_pcie reset_mgmt backpressure misaligned placement errors translation frames corners"}
+cases=${*:-"workload reset_por reset_mac reset_pcie reset_mgmt backpressure misaligned placement errors translation frames corners
+  bind_wait late_block short_extended drop_order reset_read"}
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module zcp_tb \
   -f tb/files.f -Mdir "$build" >"$build.log" 2>&1 || { tail -30 "$build.log"; exit 1; }

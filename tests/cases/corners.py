@@ -95,7 +95,9 @@ def case_corners():
     def two_page_frame(stream, page):
         nonlocal block
         case.write_registers(case.configure_stream(stream, **two_pages, buffer_base=page * PAGE_BYTES))
-        frame = case.frame_packets(stream, block, 8, 1024, extended=stream == 1)
+        # Stream 1's IDs take a high word above the line-gap frames' 0x77, so that they are newer.
+        number = block + (0x78 << 32 if stream == 1 else 0)
+        frame = case.frame_packets(stream, number, 8, 1024, extended=stream == 1)
         block += 1
         return frame
 
