@@ -154,7 +154,10 @@ context's resend timer (CHECK and MARK do that).
 ``ctx_live[c]`` is 1 from the hole map's BIND of context ``c`` until it
 completes or is retired. ``ctx_free[c]`` is 1 when the context may be bound:
 not live and not waiting as retired. Both change one clk_h cycle after the
-operation; the parser keeps its own view in between.
+operation. ``ctx_bound[c]`` is a one-cycle pulse when the hole map applies
+the BIND of context ``c``. A BIND can wait in the hole map's input queue for
+an unbounded time, so the parser holds its own view of a new context as live
+until that pulse.
 
 Hole map to lanes (clk_h to clk)
 --------------------------------

@@ -300,8 +300,9 @@ Every reset pin is active low. ``por_n`` asserts every domain reset at once,
 without a clock, and stops the divider. Each domain leaves reset through its
 own two-flop synchronizer and a stretch counter, so after ``por_n`` rises the
 clk domain leaves reset on the 11th ``clk`` edge, the clk_h domain on the 7th
-``clk_h`` edge and the clk_q domain on the 5th ``clk_q`` edge. The chip should
-therefore:
+``clk_h`` edge and the clk_q domain on the 5th ``clk_q`` edge. The
+``s_axis_tready`` register first rises at the 12th ``clk`` edge after ``por_n``
+rises. The chip should therefore:
 
 - hold ``por_n`` low from power-up until ``clk`` runs,
 - keep ``test_mode`` and ``scan_en`` at 0,
@@ -327,7 +328,7 @@ clk_q periods. A port whose domain is in reset accepts nothing.
      - every port is its own
    * - ``mac_rst_n``
      - ``s_axis_tready`` low, packets in the lanes lost, registers cleared
-     - bursts already committed are still written on the write master, and every live frame ends with a FRAME_DONE event marked incomplete
+     - bursts already committed are still written on the write master, and every live frame is retired as the interface specification describes under Frames
    * - ``pcie_rst_n``
      - every valid, ``m_axi_rd_rready`` and ``m_axi_wr_bready`` low, with outstanding transactions, translations and frame state lost
      - the parser drops every packet but register writes while it lasts, and one DROP event with reason HOST_RESET and the count follows the reset

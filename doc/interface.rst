@@ -201,15 +201,15 @@ standard packet sits at packet byte ``8 + j``, and of an extended packet at
 
 A register-write packet has a standard header. Its beat 0 is not read beyond
 the header. Each following beat carries one write: bytes 0-1 are the register
-number and bytes 8-15 the 64-bit value. A register-write packet whose last
-beat carries the bad flag is still applied, because the offload only sets the
-flag on payload checksums. The stream index in ``tuser`` is ignored for it.
+number and bytes 8-15 the 64-bit value, and bytes 2-7 are ignored. A
+register-write packet whose last beat carries the bad flag is still applied,
+because the offload only sets the flag on payload checksums. The stream index in ``tuser`` is ignored for it.
 
 A packet of one beat with ``tlast`` is legal (a trailer fits in 16 bytes).
 An extended header that ends before its 20 bytes, and a register-write packet
-with EI set, are dropped with reason FORMAT. A register-write beat is applied
-only if it carries all 16 bytes. A packet of an unknown format binds no
-context.
+with EI set, are dropped with reason FORMAT. A packet dropped with FORMAT binds
+no context, as a packet of an unknown format does not. A register-write beat is
+applied only if it carries all 16 bytes.
 
 Registers
 ---------
@@ -311,22 +311,31 @@ and ``S = L x HEIGHT``:
 Each virtual page of 4 KB is translated to a physical page through the
 stream's page table (Translation). A packet is written as bursts that never
 cross a line end, the image end or a 4 KB boundary, with at most 16 beats of
-32 bytes. The bursts of one packet are issued in address order. Bytes of the
-bursts that lie outside the packet's data have their strobes low. Padding
-bytes between ``L`` and ``STRIDE`` are never written.
+32 bytes. The bursts of one packet are issued in the order of the packet's
+bytes. Bytes of the bursts that lie outside the packet's data have their
+strobes low. Padding bytes between ``L`` and ``STRIDE`` are never written.
 
 A payload packet's length is taken from its beats. A packet that carries more
 bytes than PAYLOAD_SIZE is dropped with reason BAD_ID.
+
+A packet that is dropped after its header (for the bad flag, a fault or its
+length) may have written any of its bytes that come before its first faulting
+page and within PAYLOAD_SIZE, and its bit stays clear.
+
+The frame's last packet may carry up to PAYLOAD_SIZE bytes and is placed past
+the frame's own data, so the host maps PACKET_COUNT x PAYLOAD_SIZE - S bytes
+from CHUNK_BASE.
 
 Translation
 -----------
 
 Entry ``i`` of a stream's page table is the 64-bit word at physical address
-``PT_BASE + 8 i`` and maps virtual page ``i``. Bit 0 is the present bit and
-bits 63:12 the physical page number. A virtual page at or beyond PT_LENGTH, an
-entry without the present bit, or a read answered with RRESP other than OKAY
-is a fault: nothing is installed, the packet is discarded with reason FAULT,
-and its hole-map bit stays clear.
+``PT_BASE + 8 i`` and maps virtual page ``i``. Bit 0 is the present bit,
+bits 11:1 are ignored and bits 63:12 hold the physical page number. A virtual
+page at or beyond PT_LENGTH, an entry without the present bit, or a read
+answered with RRESP other than OKAY is a fault. Nothing is installed, the
+packet is discarded with reason FAULT, and its hole-map bit stays clear. A
+lookup of a page at or beyond PT_LENGTH faults without reading the entry.
 
 The block keeps 512 translations, two ways of 256 sets, indexed by the low 8
 bits of the virtual page number. Translations are invalidated by ``por_n``,
@@ -342,9 +351,9 @@ the rate is 1 us.
 Read-ahead
 ----------
 
-A lane looks up the virtual pages of its packet in address order, one at a
-time, and stops at the first fault. A packet dropped for the bad flag or for
-its length still looks up the pages it has queued, and a duplicate may look up
+A lane looks up the virtual pages of its packet in the order of its bytes,
+one at a time, and stops at the first fault. A packet dropped for the bad
+flag or for its length still looks up the pages it has queued, and a duplicate may look up
 its first page before its check answer arrives.
 
 Each lookup is judged for its stream and virtual page ``P`` as one of the cases
@@ -406,7 +415,10 @@ again at once, so one entry can be in flight twice. Read-aheads still in the
 queue are looked up under the new registers. ``por_n`` and ``pcie_rst_n`` drop
 the cache, the queue and every read in flight. ``mac_rst_n`` clears PT_LENGTH,
 so every lookup faults until the table is configured again, and the writes
-that configure it invalidate the old translations.
+that configure it invalidate the old translations. It also drops the queued
+read-aheads and every read whose address is not yet formed when the reset
+reaches the clk_h side, so no entry is read at the cleared PT_BASE. A read
+whose address was formed before then still leaves.
 
 Write master
 ------------
@@ -423,8 +435,15 @@ Frames
 Each stream has three frame contexts and two bitmap slots, each with one bit
 per packet ID 0 to 8,191. At most two contexts of a stream are live. Packet ID
 0 is the leader and PACKET_COUNT + 1 the trailer. A packet whose block ID
-matches no live context of its stream binds a new context, whatever its
-format, and the stream's older live context is retired if two are live. A
+matches no live context of its stream and is newer than the newest block that
+the stream has bound binds a new context, whatever its format, and the
+stream's older live context is retired if two are live. A packet of a block
+that is not live and not newer is dropped with NO_CONTEXT, which covers late
+and resent packets of retired and completed blocks. Standard block IDs compare
+as 16-bit serial numbers (``b`` is newer than ``a`` when ``(b - a) mod 65,536``
+lies in 1 to 32,767, so the step from 65,535 to 1 counts as newer), and
+extended block IDs as unsigned 64-bit numbers. A stream that has bound no
+block since its contexts were last cleared takes any block as newer. A
 binding raises FRAME_START. If no context is free because a retired one is
 still waiting for its writes, the ingress stalls until one is free. The
 context takes PACKET_COUNT, BUFFER_BASE and CHUNK_BASE at its binding.
@@ -434,21 +453,27 @@ than the context's packet count (BAD_ID), or its bit is already set
 (DUPLICATE). A leader with a nonzero ID or a trailer with an ID other than the
 count plus one is dropped with reason BAD_ID. A payload packet whose last beat
 has the bad flag is discarded with BAD_FLAG, and one whose translation faults
-with FAULT. When several drop reasons apply to one payload packet, DUPLICATE is reported
-first, then FAULT, BAD_FLAG and BAD_ID. A packet's bit is set only when its last beat was good and every
-burst of it has been committed to the write master. Leader and trailer bits
-are set when their last beat arrives without the bad flag. A leader or
-trailer with the bad flag is dropped with reason BAD_FLAG.
+with FAULT. When several drop reasons apply to one packet, leaders and
+trailers included, DUPLICATE is reported first, then FAULT, BAD_FLAG and
+BAD_ID, so a packet with a wrong ID and the bad flag is dropped with BAD_FLAG.
+A packet longer than PAYLOAD_SIZE whose translation faults within its first
+PAYLOAD_SIZE bytes may report FAULT or BAD_ID. A packet's bit is set only when
+its last beat was good and every burst of it has been committed to the write
+master. Leader and trailer bits are set when their last beat arrives without
+the bad flag. A leader or trailer with the bad flag is dropped with reason
+BAD_FLAG. A second good leader or trailer of a live frame sets its bit again
+and raises no event.
 
 A context completes when all bits from 0 to count + 1 are set, no packet of
 it is in a lane, and every burst it committed has its B response. It then raises FRAME_DONE (with the failed
 flag if any B response was an error) and is no longer live. A retired context
 raises FRAME_DONE with the incomplete flag once its lanes are empty and its
 last B response has arrived, unless it has completed. A retired context
-counts as complete only if all its bits were set when it was retired. Packets of a retired or
-completed block are dropped with NO_CONTEXT.
+counts as complete only if all its bits were set when it was retired.
 
-The resend timer of a live context restarts at every packet of the frame.
+The resend timer of a live context restarts at every packet of the frame, at
+the header check of a payload packet and at the last beat of a leader or
+trailer.
 When it runs out (RESEND_TIMEOUT clk_q cycles without one), the block scans the
 context's bitmap from 0 to count + 1 and raises one RESEND per run of missing
 IDs (a run longer than 4,095 is split), then restarts the timer.
@@ -473,10 +498,12 @@ Events
      - 27 stream, 26:25 context, 24:12 first packet ID, 11:0 run length
    * - 4
      - DROP
-     - 27 stream, 26:25 context (3 when the packet matches no live context), 24:21 reason, 12:0 packet ID (low 13 bits; for HOST_RESET the count of packets dropped)
+     - 27 stream (0 for HOST_RESET), 26:25 context (3 for every FORMAT and NO_CONTEXT drop and when the packet matches no live context), 24:21 reason, 12:0 packet ID (low 13 bits; for HOST_RESET the count of packets dropped)
    * - 7
      - LOST
      - 15:0 events lost since the last LOST
+
+Bits that no field names are 0. The LOST count stops at 65,535.
 
 .. list-table:: Drop reasons
    :header-rows: 1
@@ -486,7 +513,7 @@ Events
      - Cause
    * - 1
      - NO_CONTEXT
-     - stream disabled, or the block is retired or completed
+     - stream disabled, or the block is neither live nor newer than the newest bound
    * - 2
      - BAD_ID
      - payload ID 0, beyond the count or 8,191, leader or trailer ID wrong, or too long
@@ -504,11 +531,12 @@ Events
      - the clk_h domain is in reset
    * - 7
      - FORMAT
-     - unknown packet format
+     - unknown packet format, extended header cut short, or register write with EI set
 
 Events leave in the order in which they were raised. The event port holds 16
 words. When it is full, new events are lost and counted, and a LOST event is
-raised once there is room.
+raised once there is room. Events lost to ``mgmt_rst_n`` are not counted in a
+LOST.
 
 Where requests meet
 -------------------
@@ -557,10 +585,10 @@ that domain stay low.
      -
    * - ``mac_rst_n``
      - Registers cleared, packets in the lanes lost
-     - Staging frees the words that lanes had not committed. Committed bursts are written. Lane requests to the cache are abandoned. Every live context is retired (FRAME_DONE incomplete)
+     - Staging frees the words that lanes had not committed. Committed bursts are written. Lane requests to the cache are abandoned. Every live context is retired as Frames describes
    * - ``pcie_rst_n``
      - Contexts, bitmaps, translations, staging and outstanding AXI transactions lost
-     - Lanes discard their packets. The parser drops every packet but register writes while it lasts, counts them, and forgets its contexts. Once the reset ends it raises one DROP with reason HOST_RESET, context 3 and the count (low 13 bits) in the packet ID field, if any packet was dropped
+     - Lanes discard their packets. The parser drops every packet but register writes while it lasts, counts them, and forgets its contexts and the blocks that it has seen, so the next packet of any block binds a new context. Once the reset ends it raises one DROP with reason HOST_RESET, context 3 and the count (low 13 bits) in the packet ID field, if any packet was dropped
    * - ``mgmt_rst_n``
      - Event queue and resend timers cleared
      - Events raised while it lasts are lost
@@ -574,12 +602,15 @@ reset that still wait in the event port leave in order.
 Rate
 ----
 
-The block has NUM_LANES = 2 placement lanes. With N lanes it accepts one beat
+The block has NUM_LANES = 2 placement lanes. With N lanes it sustains one beat
 per clk cycle for payloads of 1,024 / N bytes and up (512 bytes with two
 lanes), when PAYLOAD_SIZE, L, STRIDE, BUFFER_BASE and
 CHUNK_BASE are all multiples of 32 bytes, the chunk region starts in the
 image's last page or the page after it (so that read-ahead reaches it), and
-the host answers reads within 1 us. For other geometries the rate is lower and is stated in the README with
+the host answers reads within 1 us. The first page of a frame in a new buffer
+misses and no read-ahead can cover it, which costs up to about 1 us once per
+frame (the ingress measured 100.00% in the steady state of the workload run,
+and about 99.2% over a whole frame of 512-byte packets). For other geometries the rate is lower and is stated in the README with
 the run that measured it.
 
 Ingress capacity under a stalled write master
@@ -613,7 +644,9 @@ Stream 0 has standard headers, 96-byte lines on a 128-byte stride (so every
 burst is one line of three words and takes one slot), PAYLOAD_SIZE 3,840 and
 bases that are multiples of 32. Writes stall from an idle block while a
 payload packet of 1,536 bytes and then packets of 3,840 bytes arrive back to
-back. The block takes 182 beats before ``s_axis_tready`` falls:
+back. The block takes 182 beats before ``s_axis_tready`` falls, for every
+NUM_LANES, because the second packet holds the ingress before a third lane can
+take one:
 
 .. list-table::
    :header-rows: 1

@@ -249,9 +249,10 @@ assertion in the RTL checks that implication in every simulation.
        numbers (2), request and final word
    * - parser
      - clk
-     - 15
+     - 17
      - decode, stage, skid and output registers, block slots (4), packet
-       stores (4), configuration write and pending word
+       stores (4), configuration write, pending word and the newest block of
+       each stream (2)
    * - register bank
      - clk
      - 23
@@ -266,8 +267,8 @@ assertion in the RTL checks that implication in every simulation.
      - 1
      - the resend scan
    * - all
-     - clk 444, clk_h 1
-     - 445
+     - clk 446, clk_h 1
+     - 447
      -
 
 A beat buffer entry is written at most once per cycle, so at most four of a

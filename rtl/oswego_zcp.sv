@@ -200,6 +200,7 @@ module oswego_zcp #(
   logic [12:0]   pk_count_c;
   logic [7:0]    ctx_live;
   logic [7:0]    ctx_free;
+  logic [7:0]    ctx_bound;
 
   zcp_parser #(.NUM_LANES(NL)) u_parser (
     .clk              (clk),
@@ -247,7 +248,8 @@ module oswego_zcp #(
     .pk_block         (pk_block_c),
     .pk_count         (pk_count_c),
     .ctx_live         (ctx_live),
-    .ctx_free         (ctx_free)
+    .ctx_free         (ctx_free),
+    .ctx_bound        (ctx_bound)
   );
 
   zcp_phase_reg #(.WIDTH(56)) u_pk_phase (
@@ -611,6 +613,7 @@ module oswego_zcp #(
     .hs_reason   (hs_reason),
     .ctx_live    (ctx_live),
     .ctx_free    (ctx_free),
+    .ctx_bound   (ctx_bound),
     .ctx_idle    (ctx_idle),
     .ctx_failed  (ctx_failed),
     .ctx_clear   (ctx_clear),

@@ -34,6 +34,7 @@ module zcp_hole_map
   // CONTEXTS
   output logic [7:0]               ctx_live,
   output logic [7:0]               ctx_free,
+  output logic [7:0]               ctx_bound,
   input  logic [7:0]               ctx_idle,
   input  logic [7:0]               ctx_failed,
   output logic [7:0]               ctx_clear,
@@ -513,6 +514,7 @@ module zcp_hole_map
 
     zcp_sram_512x32 u_bitmap (
       .clk    (clk),
+      .rst_n  (rst_n),
       .w_en   (write_en),
       .w_mask (4'hf),
       .w_addr (c_addr),
@@ -692,6 +694,9 @@ module zcp_hole_map
       ctx_clear <= bind_now;
     end
   end
+
+  // The parser keeps its own view of a new context until this pulse.
+  assign ctx_bound = ctx_clear;
 
   // RESEND TIMER CROSSING
   // Kicks are gathered and shown for one clk_q cycle, and timeouts are taken

@@ -124,7 +124,7 @@ module zcp_miss_handler #(
 
   assign miss_lane_op = miss_valid && !miss_probe;
   assign merge = miss_lane_op && match_any;
-  assign allocate = miss_valid && !match_any && free_any;
+  assign allocate = miss_valid && rst_c_n && !match_any && free_any;
   assign no_room = miss_valid && !match_any && !free_any;
 
   logic [NL-1:0] room_replay;
@@ -205,7 +205,7 @@ module zcp_miss_handler #(
       end
     end else begin
       for (int p = 0; p < 3; p++) begin
-        candidate[p] <= probe_push[p];
+        candidate[p] <= probe_push[p] && rst_c_n;
         candidate_stream[p] <= probe_push_stream[p];
         candidate_vpn[p] <= probe_push_vpn[p];
       end
@@ -213,7 +213,9 @@ module zcp_miss_handler #(
   end
 
   // PROBE QUEUE
-  // Probes are hints, so those that find the queue full are dropped.
+  // Probes are hints, so those that find the queue full are dropped. A reset
+  // of the clk domain empties the queue, because its pages were judged
+  // against a PT_LENGTH that the reset clears.
   logic              queue_stream [PROBE_DEPTH];
   logic [18:0]       queue_vpn [PROBE_DEPTH];
   logic [PROBE_W:0]  queue_write;
@@ -242,6 +244,9 @@ module zcp_miss_handler #(
     if (!rst_n) begin
       queue_write <= '0;
       queue_read <= '0;
+    end else if (!rst_c_n) begin
+      queue_write <= '0;
+      queue_read <= '0;
     end else begin
       queue_write <= push_ptr[3];
       if (queue_pop) begin
@@ -264,6 +269,10 @@ module zcp_miss_handler #(
   // bits of the base (copied into clk_h registers) are summed with the page,
   // and the carry goes into bits 39:20 and 60:40 of the base as two short
   // increments, the upper one gated by an all-ones flag of the middle bits.
+  // A reset of the clk domain clears PT_BASE in the clk_h cycle in which
+  // rst_c_n falls. No sum is formed while rst_c_n is low, and reads not yet
+  // summed are dropped with their entries. A read already summed still
+  // leaves, because its address and its range check both predate the reset.
   logic        pick_valid;
   logic [2:0]  pick_id;
   logic        entry_load;
@@ -310,7 +319,7 @@ module zcp_miss_handler #(
   logic [20:0] entry_high;
 
   assign ar_send = ar_sum_valid && (!m_axi_rd_arvalid || m_axi_rd_arready);
-  assign sum_load = ar_entry_valid && (!ar_sum_valid || ar_send);
+  assign sum_load = ar_entry_valid && rst_c_n && (!ar_sum_valid || ar_send);
   assign entry_load = pick_valid && (!ar_entry_valid || sum_load);
   assign entry_middle = ar_entry_stream ? cfg_pt_base[100:81] : cfg_pt_base[39:20];
   assign entry_high = ar_entry_stream ? cfg_pt_base[121:101] : cfg_pt_base[60:40];
@@ -321,6 +330,8 @@ module zcp_miss_handler #(
       ar_entry_id <= 3'd0;
       ar_entry_stream <= 1'b0;
       ar_entry_vpn <= 19'd0;
+    end else if (!rst_c_n) begin
+      ar_entry_valid <= 1'b0;
     end else if (entry_load) begin
       ar_entry_valid <= 1'b1;
       ar_entry_id <= pick_id;
@@ -529,6 +540,10 @@ module zcp_miss_handler #(
         end
         if (!rst_c_n) begin
           entry_waiters[k] <= '0;
+          if (entry_pending[k] || (ar_entry_valid && (ar_entry_id == 3'(k)))) begin
+            entry_valid[k] <= 1'b0;
+            entry_pending[k] <= 1'b0;
+          end
         end
       end
     end

@@ -57,7 +57,8 @@ module zcp_parser
   output logic [15:0]          pk_block,
   output logic [12:0]          pk_count,
   input  logic [7:0]           ctx_live,
-  input  logic [7:0]           ctx_free
+  input  logic [7:0]           ctx_free,
+  input  logic [7:0]           ctx_bound
 );
 
   localparam int NL = NUM_LANES;
@@ -113,17 +114,16 @@ module zcp_parser
   logic        slot_live [4];
 
   // CONTEXT GUARDS
-  // A context stays reserved from its BIND until the hole map's own view has
-  // caught up, because ctx_live and ctx_free follow one clk_h cycle late.
+  // A context counts as live from its BIND decision until the hole map reports
+  // the BIND applied on ctx_bound, and from then on as ctx_live shows it. A
+  // BIND can wait in the hole map's queue without bound, so no fixed count of
+  // cycles can replace the report.
   logic [7:0]  bind_pending;
-  logic [1:0]  settle [8];
-  logic [7:0]  guard;
   logic [7:0]  alive;
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      guard[c] = bind_pending[c] || (settle[c] != 2'd0);
-      alive[c] = guard[c] || live_seen[c];
+      alive[c] = bind_pending[c] || live_seen[c];
     end
     for (int index = 0; index < 4; index++) begin
       slot_live[index] = alive[{index[1], slot_context[index]}];
@@ -279,6 +279,7 @@ module zcp_parser
   logic         rec_miss;               // no slot holds the block
   logic         rec_hit_live;           // the slot that holds it is live
   logic         rec_hit_id_bad;         // the ID fails against that slot
+  logic         rec_newer;              // the block is newer than the stream's newest
   logic         rec_leader;
   logic         rec_fresh;              // the header named the block bound last
   logic         rec_loaded;             // taken in the previous cycle
@@ -294,6 +295,62 @@ module zcp_parser
   assign fresh_equal = (in_user[0] == rec_stream)
                        && (head_extended ? (extended_block == rec_block) : ((rec_block[63:16] == 48'd0) && (standard_block == rec_block[15:0])));
 
+  // NEWEST BLOCK OF EACH STREAM
+  // A block that misses both slots binds only if it is newer than the block
+  // of the stream's latest bind, so that a late packet of an older block is
+  // dropped. Standard IDs wrap from 65,535 to 1, so they are compared as
+  // 16-bit serial numbers. Extended IDs are compared as unsigned numbers.
+
+  // A plain > becomes a carry chain too slow for the cycle, so the compare is
+  // a tree of bit pairs.
+  function automatic logic greater(input logic [63:0] a, input logic [63:0] b);
+    logic [63:0] above;
+    logic [63:0] same;
+    above = a & ~b;
+    same = ~(a ^ b);
+    for (int span = 1; span < 64; span = span * 2) begin
+      for (int low = 0; low < 64; low = low + 2 * span) begin
+        above[low] = above[low + span] || (same[low + span] && above[low]);
+        same[low] = same[low + span] && same[low];
+      end
+    end
+    return above[0];
+  endfunction
+
+  // a - b modulo 65,536 lies in 1 to 32,767
+  function automatic logic serial_newer(input logic [15:0] a, input logic [15:0] b);
+    logic borrow;
+    borrow = greater({49'd0, b[14:0]}, {49'd0, a[14:0]});
+    return (a != b) && !(a[15] ^ b[15] ^ borrow);
+  endfunction
+
+  logic [1:0]       newest_valid;       // the stream has bound since its slots were cleared
+  logic [1:0][63:0] newest_block;       // packed, as the slots
+  logic [1:0]       standard_newer;
+  logic [63:0]      check_block;
+  logic             check_stream;
+  logic             check_extended;
+  logic [1:0]       check_newer;
+  logic             next_newer;
+
+  // At beat 1 of an extended header the block checked is the copy of beat 0.
+  // Otherwise it is the block in the decode stage, compared again every
+  // cycle because a bind taken while its header waited changes the newest.
+  assign check_block = at_second ? pending_block : rec_block;
+  assign check_stream = at_second ? pending_stream : rec_stream;
+  assign check_extended = at_second || rec_extended;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      newest_valid[s] = slot_valid[{s[0], slot_newest[s]}];
+      standard_newer[s] = !newest_valid[s] || serial_newer(standard_block, newest_block[s][15:0]);
+      check_newer[s] = !newest_valid[s] || (check_extended ? greater(check_block, newest_block[s])
+                                                           : serial_newer(check_block[15:0], newest_block[s][15:0]));
+    end
+  end
+
+  assign next_newer = (accept && at_first) ? standard_newer[in_user[0]] : check_newer[check_stream];
+
   // OUTPUT STAGE STATE
   logic            c_valid;
   logic            c_free;
@@ -307,6 +364,7 @@ module zcp_parser
   logic            route_mark;
   logic [2:0]      mark_context;
   logic [12:0]     mark_pid;
+  logic            mark_bad_id;         // the last beat drops the packet as BAD_ID
 
   // HOLE MAP QUEUE STATE
   logic            pk_room;
@@ -374,7 +432,7 @@ module zcp_parser
 
     always_comb begin
       for (int c = 0; c < 3; c++) begin
-        candidate[c] = free_seen[4*s + c] && !guard[4*s + c] && !(kept_valid && (kept_context == c[1:0]));
+        candidate[c] = free_seen[4*s + c] && !bind_pending[4*s + c] && !(kept_valid && (kept_context == c[1:0]));
       end
     end
 
@@ -481,7 +539,8 @@ module zcp_parser
   logic class_retire;
   logic class_bind;
   logic class_ended;
-  logic class_bad_id;
+  logic class_bad_now;
+  logic class_bad_later;
   logic class_payload;
   logic class_mark_now;
   logic class_mark_later;
@@ -493,10 +552,13 @@ module zcp_parser
   assign class_write = !plan_stale && rec_write;
   assign class_host = !plan_stale && !rec_write && host_down;
   assign class_early = !plan_stale && !rec_write && !host_down && rec_early_drop;
-  assign class_retire = frame_packet && miss && both_live && !plan_settle;
-  assign class_bind = frame_packet && miss && !both_live && !plan_settle;
-  assign class_ended = frame_packet && !miss && !hit_live;
-  assign class_bad_id = frame_packet && !miss && hit_live && rec_hit_id_bad;
+  assign class_retire = frame_packet && miss && rec_newer && both_live && !plan_settle;
+  assign class_bind = frame_packet && miss && rec_newer && !both_live && !plan_settle;
+  assign class_ended = frame_packet && (miss ? (!rec_newer && !plan_settle) : !hit_live);
+  // A packet that fails its ID check is dropped at its last beat, where the
+  // bad flag is known, because BAD_FLAG is reported ahead of BAD_ID.
+  assign class_bad_now = frame_packet && !miss && hit_live && rec_hit_id_bad && b_last;
+  assign class_bad_later = frame_packet && !miss && hit_live && rec_hit_id_bad && !b_last;
   assign class_payload = frame_packet && !miss && hit_live && !rec_hit_id_bad && rec_payload;
   assign class_mark_now = frame_packet && !miss && hit_live && !rec_hit_id_bad && !rec_payload && b_last;
   assign class_mark_later = frame_packet && !miss && hit_live && !rec_hit_id_bad && !rec_payload && !b_last;
@@ -508,17 +570,17 @@ module zcp_parser
   assign bind_whole = class_bind && any_candidate && pk_two_room;
   assign bind_fast = bind_whole && pk_ok && (!rec_payload || dispatch_ready);
 
-  assign decide_done = (class_write && barrier_clear) || class_host || class_mark_later
-                       || ((class_early || class_ended || class_bad_id || class_mark_now || (bind_whole && !rec_payload)) && pk_ok)
+  assign decide_done = (class_write && barrier_clear) || class_host || class_mark_later || class_bad_later
+                       || ((class_early || class_ended || class_bad_now || class_mark_now || (bind_whole && !rec_payload)) && pk_ok)
                        || ((class_payload || (bind_whole && rec_payload)) && dispatch_ready && pk_ok);
   assign decide_push = class_early || class_retire || (class_bind && any_candidate) || class_ended
-                       || class_bad_id || class_mark_now || (class_payload && dispatch_ready);
+                       || class_bad_now || class_mark_now || (class_payload && dispatch_ready);
   assign decide_retire = class_retire && pk_ok;
   assign decide_bind = class_bind && any_candidate && pk_ok;
   assign decide_dispatch = (class_payload && dispatch_ready && pk_ok) || (bind_fast && rec_payload && !id_bad_bound);
   assign decide_host_drop = class_host;
-  assign decide_mark_later = class_mark_later || (bind_fast && !rec_payload && !b_last && !id_bad_bound);
-  assign own_push = bind_fast && (rec_payload || b_last || id_bad_bound);
+  assign decide_mark_later = class_mark_later || class_bad_later || (bind_fast && !b_last && (!rec_payload || id_bad_bound));
+  assign own_push = bind_fast && (b_last || (rec_payload && !id_bad_bound));
   assign decide_write = class_write;
 
   always_comb begin
@@ -545,10 +607,10 @@ module zcp_parser
       decide_reason = rec_format ? DROP_FORMAT : DROP_NO_CONTEXT;
     end else if (class_ended) begin
       decide_reason = DROP_NO_CONTEXT;
-    end else if (class_bad_id) begin
-      decide_reason = DROP_BAD_ID;
-    end else if (class_mark_now && b_bad) begin
+    end else if ((class_bad_now || class_mark_now) && b_bad) begin
       decide_reason = DROP_BAD_FLAG;
+    end else if (class_bad_now) begin
+      decide_reason = DROP_BAD_ID;
     end else begin
       decide_reason = DROP_NONE;
     end
@@ -625,10 +687,11 @@ module zcp_parser
     rec_pid_high_zero <= pid_high_zero;
     rec_payload <= next_payload;
     rec_fresh <= fresh_equal;
+    // An extended header must reach byte 19, which is keep bit 3 of beat 1.
     if (at_second) begin
       rec_write <= 1'b0;
-      rec_format <= pending_other;
-      rec_early_drop <= pending_other || !cfg_enable[beat_stream];
+      rec_format <= pending_other || !in_keep[3];
+      rec_early_drop <= pending_other || !in_keep[3] || !cfg_enable[beat_stream];
       rec_block <= pending_block;
     end else begin
       rec_write <= head_write;
@@ -691,6 +754,7 @@ module zcp_parser
   assign fill_lost = fill_stream_here && !rec_fresh && !rec_miss && (rec_hit_slot == fill_index[0]);
 
   always_ff @(posedge clk) begin
+    rec_newer <= next_newer;
     if (accept) begin
       rec_hit_id_bad <= second_fresh ? id_bad_second : ((next_match[1] && id_bad_slot[1]) || (next_match[0] && id_bad_slot[0]));
       rec_hit_live <= (next_match[1] && slot_live_seen[{beat_stream, 1'b1}]) || (next_match[0] && slot_live_seen[{beat_stream, 1'b0}]);
@@ -823,6 +887,23 @@ module zcp_parser
     end
   end
 
+  // The slot filled last holds the same block. A copy of its own keeps the
+  // slot select out of the compares.
+  for (genvar s = 0; s < 2; s++) begin : g_newest
+    logic newest_clk;
+
+    zcp_clock_gate u_newest_gate (
+      .clk     (clk),
+      .enable  (fill_valid && (fill_index[1] == 1'(s))),
+      .scan_en (scan_en),
+      .gclk    (newest_clk)
+    );
+
+    always_ff @(posedge newest_clk) begin
+      newest_block[s] <= fill_block;
+    end
+  end
+
   for (genvar index = 0; index < 4; index++) begin : g_slot
     logic slot_clk;
 
@@ -853,6 +934,7 @@ module zcp_parser
       route_mark <= 1'b0;
       mark_context <= 3'd0;
       mark_pid <= 13'd0;
+      mark_bad_id <= 1'b0;
     end else if (b_decide && decide_done) begin
       route_lane <= decide_dispatch;
       route_lane_pick <= lane_pick;
@@ -860,6 +942,7 @@ module zcp_parser
       route_mark <= decide_mark_later;
       mark_context <= {stream, own_context};
       mark_pid <= rec_pid;
+      mark_bad_id <= miss ? id_bad_bound : rec_hit_id_bad;
     end
   end
 
@@ -961,12 +1044,12 @@ module zcp_parser
   end
 
   always_ff @(posedge clk) begin
-    if (id_bad_bound) begin
-      own_word <= {OP_DROP, stream, new_context, rec_pid, lane_number, DROP_BAD_ID, rec_block[15:0], bind_count};
-    end else if (rec_payload) begin
+    if (rec_payload && !id_bad_bound) begin
       own_word <= {OP_CHECK, stream, new_context, rec_pid, lane_number, DROP_NONE, rec_block[15:0], bind_count};
     end else if (b_bad) begin
       own_word <= {OP_DROP, stream, new_context, rec_pid, lane_number, DROP_BAD_FLAG, rec_block[15:0], bind_count};
+    end else if (id_bad_bound) begin
+      own_word <= {OP_DROP, stream, new_context, rec_pid, lane_number, DROP_BAD_ID, rec_block[15:0], bind_count};
     end else begin
       own_word <= {OP_MARK, stream, new_context, rec_pid, lane_number, DROP_NONE, rec_block[15:0], bind_count};
     end
@@ -985,7 +1068,8 @@ module zcp_parser
     end else if (b_decide) begin
       pk_word = {decide_op, stream, decide_context, rec_pid, lane_number, decide_reason, rec_block[15:0], stream ? cfg_packet_count[25:13] : cfg_packet_count[12:0]};
     end else begin
-      pk_word = {b_bad ? OP_DROP : OP_MARK, mark_context, mark_pid, 3'd0, b_bad ? DROP_BAD_FLAG : DROP_NONE, 16'd0, 13'd0};
+      pk_word = {(b_bad || mark_bad_id) ? OP_DROP : OP_MARK, mark_context, mark_pid, 3'd0,
+                 b_bad ? DROP_BAD_FLAG : (mark_bad_id ? DROP_BAD_ID : DROP_NONE), 16'd0, 13'd0};
     end
   end
 
@@ -1043,10 +1127,6 @@ module zcp_parser
   end
 
   // HOLE MAP CHANNEL, CHANGED ONLY ON CLK_H EDGES
-  logic pk_accepted;
-
-  assign pk_accepted = h_tick && pk_valid && pk_ready;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pk_valid <= 1'b0;
@@ -1075,26 +1155,19 @@ module zcp_parser
   end
 
   // GUARD UPDATES
+  // The report is taken at the clk_h edge that also loads live_seen, so the
+  // guard hands over to ctx_live without a gap.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bind_pending <= 8'd0;
-      for (int c = 0; c < 8; c++) begin
-        settle[c] <= 2'd0;
-      end
     end else if (host_down) begin
       bind_pending <= 8'd0;
-      for (int c = 0; c < 8; c++) begin
-        settle[c] <= 2'd0;
-      end
     end else begin
       for (int c = 0; c < 8; c++) begin
-        if (pk_accepted && (pk_op == OP_BIND) && (pk_ctx == 3'(c))) begin
-          bind_pending[c] <= 1'b0;
-          settle[c] <= 2'd3;
-        end else if (b_decide && decide_bind && ({stream, new_context} == 3'(c))) begin
+        if (b_decide && decide_bind && ({stream, new_context} == 3'(c))) begin
           bind_pending[c] <= 1'b1;
-        end else if (h_tick && (settle[c] != 2'd0)) begin
-          settle[c] <= settle[c] - 2'd1;
+        end else if (h_tick && ctx_bound[c]) begin
+          bind_pending[c] <= 1'b0;
         end
       end
     end

@@ -1,6 +1,7 @@
 // 512 x 32 two-port SRAM: writes on port 0, reads on port 1.
 module zcp_sram_512x32 (
   input  logic        clk,
+  input  logic        rst_n,            // domain reset, read by the check only
   input  logic        w_en,
   input  logic [3:0]  w_mask,
   input  logic [8:0]  w_addr,
@@ -27,10 +28,15 @@ module zcp_sram_512x32 (
     .dout1  (r_data)
   );
 
-  // No macro may see a read and a write of one address in one cycle. Unknown
-  // controls before reset are left to the reset checks.
+  // CHECKS
+  // No macro may see a read and a write of one address in one cycle. The
+  // enables are judged only once the domain is out of reset, because they
+  // start unknown until the reset reaches their registers.
   always_ff @(posedge clk) begin
-    assert ($isunknown({w_en, r_en}) || !(w_en && r_en && (w_addr == r_addr)));
+    if (rst_n) begin
+      assert (!$isunknown({w_en, r_en}));
+      assert (!(w_en && r_en && (w_addr == r_addr)));
+    end
   end
 
 endmodule

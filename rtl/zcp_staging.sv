@@ -253,6 +253,7 @@ module zcp_staging #(
   for (genvar m = 0; m < 8; m++) begin : g_macro
     zcp_sram_256x32 u_sram (
       .clk    (clk),
+      .rst_n  (rst_n),
       .w_en   (word_valid && (word_mask[m*4 +: 4] != 4'd0)),
       .w_mask (word_mask[m*4 +: 4]),
       .w_addr (word_addr),

@@ -248,6 +248,7 @@ module zcp_xlate_cache #(
   for (genvar way = 0; way < 2; way++) begin : g_way
     zcp_sram_256x32 u_tag (
       .clk    (clk),
+      .rst_n  (rst_n),
       .w_en   (fill_valid && (victim == 1'(way))),
       .w_mask (4'hf),
       .w_addr (fill_vpn[7:0]),
@@ -259,6 +260,7 @@ module zcp_xlate_cache #(
 
     zcp_sram_256x32 u_data (
       .clk    (clk),
+      .rst_n  (rst_n),
       .w_en   (fill_valid && (victim == 1'(way))),
       .w_mask (4'hf),
       .w_addr (fill_vpn[7:0]),
