@@ -117,12 +117,19 @@ SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_JOBS ?= 2
 ROUTE_LOG := $(PNR_LOGS)/eco.log
 
-.PHONY: function-check early-check route-check route-check-fails ci ci-steps signoff model
+.PHONY: function-check bench-directed early-check route-check route-check-fails ci ci-steps signoff model
 
 # Lock, design, bench, coverage and mutants need only the sources.
 function-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_DIR)/function
+
+# Directed runs of the bench beyond the twelve that sign-off runs.
+DIRECTED_RUNS := bind_wait late_block short_extended drop_order reset_read
+
+bench-directed:
+	@mkdir -p $(BUILD)
+	BENCH_BUILD=$(BUILD)/bench_directed sh tb/run.sh $(DIRECTED_RUNS)
 
 early-check: $(PNR_DIR)/2_3_detail_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/early
@@ -142,7 +149,7 @@ route-check-fails:
 	@grep -q 'beyond the pending row' $(BUILD)/route_check_beyond.log || { cat $(BUILD)/route_check_beyond.log; exit 1; }
 	@echo "route check refused tests/cases/route_log_violations.log, and route_log_wide_miss.log against a smaller pending row, as it should"
 
-CI_STEPS := function-check synth route route-check views equivalence early-check check-floorplan \
+CI_STEPS := function-check bench-directed synth route route-check views equivalence early-check check-floorplan \
   xcheck reset-report coupling-report route-check-fails check-floorplan-fails xcheck-fails reset-report-fails \
   coupling-report-fails
 

@@ -74,6 +74,15 @@ reason = "bits 11:1 of a page-table entry are not used, and every read is one be
 name = ["*/u_macro/addr0", "*/u_macro/addr1", "*/u_macro/wmask0"]
 reason = "the SRAM views limit these pins to 0.04 ns of slew, which no cell of the kit drives; the SDC's limit of 0.75 ns applies"
 
+# DIRECTED RUNS
+# The bench's twelve runs are all that design.json may list, so the directed
+# runs of the parser and page-table repairs count for coverage and mutants here.
+
+[[extra_bench]]
+top = "zcp_tb"
+files = ["tb/zcp_tb.sv"]
+plusargs = ["+test=bind_wait", "+test=late_block", "+test=short_extended", "+test=drop_order", "+test=reset_read"]
+
 # GOALS OF RELEASE 1.2
 # Power and area recovery against release 1.1 (354.4 mW, 1.707e6 um2), with the
 # outline, the SRAMs and their places, the lanes and the ingress rate unchanged.
