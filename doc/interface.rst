@@ -585,7 +585,7 @@ that domain stay low.
      -
    * - ``mac_rst_n``
      - Registers cleared, packets in the lanes lost
-     - Staging frees the words that lanes had not committed. Committed bursts are written. Lane requests to the cache are abandoned. Every live context is retired as Frames describes
+     - Staging frees the words that lanes had not committed. Committed bursts are written. Lane requests to the cache are abandoned. Every live context is retired as Frames describes, and the parser forgets the blocks that it has seen
    * - ``pcie_rst_n``
      - Contexts, bitmaps, translations, staging and outstanding AXI transactions lost
      - Lanes discard their packets. The parser drops every packet but register writes while it lasts, counts them, and forgets its contexts and the blocks that it has seen, so the next packet of any block binds a new context. Once the reset ends it raises one DROP with reason HOST_RESET, context 3 and the count (low 13 bits) in the packet ID field, if any packet was dropped

@@ -321,11 +321,12 @@ class PageState:
 
 
 class ExpectedRead:
-    def __init__(self, address, after, minimum):
+    def __init__(self, address, after, minimum, prefetch):
         self.address = address
         self.after = after
         self.minimum = minimum
         self.maximum = 1
+        self.prefetch = prefetch
 
 
 class TableReads:
@@ -403,7 +404,7 @@ class TableReads:
             minimum = 0
         address = geometry[PT_BASE] + 8 * page
         index = len(self.reads)
-        self.reads.append(ExpectedRead(address, after if self.ordered() else None, minimum))
+        self.reads.append(ExpectedRead(address, after if self.ordered() else None, minimum, prefetch))
         if address not in self.errors:
             self.errors[address] = self.model.page_table_preload.get(address, (0, 0, 0))[1]
         failed = self.errors[address] > 0
@@ -442,7 +443,7 @@ class TableReads:
         if kind == "mgmt":
             return
         for read in self.reads[self.packet_first_read:]:
-            if read.after is not None:
+            if read.prefetch:
                 read.minimum = 0
         self.invalidate((0, 1))
 

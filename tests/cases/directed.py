@@ -4,8 +4,8 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
 
-from zcp_ref import (BUFFER_BASE, CHUNK_BASE, FORMAT_LEADER, FORMAT_PAYLOAD, FORMAT_TRAILER, KNOB_READ_LATENCY,
-                     PAGE_BYTES, PT_BASE_0, PT_BASE_1, PT_LENGTH_DEFAULT, STREAM_REGISTER_BASE,
+from zcp_ref import (BUFFER_BASE, CHUNK_BASE, FORMAT_LEADER, FORMAT_PAYLOAD, FORMAT_TRAILER, KNOB_AR_READY,
+                     KNOB_READ_LATENCY, PAGE_BYTES, PT_BASE_0, PT_BASE_1, PT_LENGTH_DEFAULT, STREAM_REGISTER_BASE,
                      CaseBuilder, Packet, payload_bytes, standard_setup)
 
 FILES = ("cfg", "stim", "mem", "evt", "pt", "burst", "ar")
@@ -195,6 +195,24 @@ def case_reset_read():
         for read in case.table_reads.reads[first_read:]:
             read.minimum = 0
         case.quiet(100)
+
+    # THE SAME UNDER AR BACK-PRESSURE
+    # Reads then wait for arready, so the reset also meets reads whose
+    # address is formed and reads still waiting for an ID. Their order is free.
+    case.knob(KNOB_AR_READY, 30)
+    for round_index, delay in enumerate(range(0, 48, 3)):
+        standard_setup(case, setup, enable=1)
+        first_read = len(case.table_reads.reads)
+        case.send_all(case.frame_packets(0, 0x80 + round_index, 8, 600, version=100 + delay)[:2])
+        if delay:
+            case.idle(delay)
+        case.reset("mac", cycles=16, wait_for_miss=False)
+        case.wait_reset()
+        for read in case.table_reads.reads[first_read:]:
+            read.minimum = 0
+            read.after = None
+        case.quiet(100)
+    case.knob(KNOB_AR_READY, 100)
 
     # A WHOLE FRAME AFTERWARDS
     standard_setup(case, setup, enable=1)
