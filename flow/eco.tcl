@@ -363,6 +363,18 @@ proc pin_label {anchor} {
   return [$anchor getName]
 }
 
+# The delay cells are dont-touch, and a cell moved behind another's output keeps
+# that mark.
+proc move_held_loads {iterms net} {
+  foreach iterm $iterms {
+    set load [$iterm getInst]
+    set held [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    move_loads [list $iterm] $net
+    $load setDoNotTouch $held
+  }
+}
+
 proc rebalance_clk_gates {} {
   global block clock_gate_pattern pad_cells eco_clk_latest eco_clk_earliest eco_clk_step \
     eco_divided_latest eco_divided_earliest
@@ -502,7 +514,7 @@ proc rebalance_clk_gates {} {
           $inst setDoNotTouch 0
           set in_net [[$inst findITerm A] getNet]
           set out_net [output_net_of $inst]
-          move_loads [lmap iterm [$out_net getITerms] {
+          move_held_loads [lmap iterm [$out_net getITerms] {
             if {![$iterm isInputSignal]} continue
             set iterm
           }] $in_net
@@ -551,7 +563,7 @@ proc rebalance_clk_gates {} {
       lassign [[[lindex $moved 0] getInst] getLocation] x y
       set pad_net [add_clock_cell $cell clk_eco_pad_$index $in_net \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-      move_loads $moved $pad_net
+      move_held_loads $moved $pad_net
       set_dont_touch [get_cells clk_eco_pad_$index]
       incr index
       incr added
