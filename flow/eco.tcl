@@ -298,7 +298,10 @@ proc skew_failing_registers {} {
     set inst [$block findInst [get_full_name $cell]]
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-    set arrival [get_property [lindex [get_pins -of_objects $cell -filter "is_register_clock == 1"] 0] arrival_max_rise]
+    # A clock gate's enable is an endpoint too, and a gate has no register clock pin.
+    set register_clock [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
+    if {![llength $register_clock]} continue
+    set arrival [get_property [lindex $register_clock 0] arrival_max_rise]
     if {![string is double -strict $arrival] || $arrival > $skew_latest} continue
     dict lappend by_leaf [[$clock_pin getNet] getName] $clock_pin
   }
