@@ -204,7 +204,7 @@ def pending_misses(path, corner):
             if not words or words[0] != "coupling_report":
                 continue
             for word in words[1:]:
-                match = re.fullmatch(r"([a-z0-9_]+)=(\d+)@([\d.]+)", word)
+                match = re.fullmatch(r"([A-Za-z0-9_]+)=(\d+)@([\d.]+)", word)
                 if not match:
                     break
                 if match.group(1) == corner:
