@@ -9,22 +9,24 @@ per camera port (``doc/integration.rst``).
 Release 1.2
 -----------
 
-Release 1.2 is the power and area recovery of 1.1: the same function, ports,
-clocks, outline, SRAMs and limits, with the register banks that load under an
-enable behind clock gates (``doc/plan.rst``, Clock gating). It is not
-released. Its latest layout, full18 (``make signoff`` of the RTL of 9c12a67,
-``runs/recovery_05_routed_balance.rst``), meets the two goals of
-``signoff/oswego_zcp.toml`` (238.63 mW and 1.5105e6 um2 of cells) and passed
-26 of the sign-off command's checks, slack, slew, rtl, DRC, LVS, routing,
-crossings, equivalence, gate-level simulation and mutants among them. The run
-gave SIGNOFF FAIL on ten register clock pins over 150 ps of slew at tt, behind
-two useful-skew buffers of the ECO, and on two pending rows that the layout
-no longer needed. The own clock report (clk insertion and skew), crossing
-report (one scan pair) and coupling report fail at ss. No release run was
-made.
+Release 1.2 is the power and area recovery of 1.1: the same ports, clocks,
+outline, SRAMs and limits, with the register banks that load under an enable
+behind clock gates (``doc/plan.rst``, Clock gating). It also mends five
+faults seen at the ports: packets lost while a new frame's BIND waited in the
+hole map, late packets of completed or older blocks that bound new frames,
+extended headers of 16 to 19 bytes, the reason of a wrong ID with the bad
+flag, and a read-ahead at the cleared PT_BASE after ``mac_rst_n``
+(``runs/repair_01_frames_and_reads.rst``). It is not released. Its latest
+layout, full20 (``make signoff`` of ddbfc97 with the ECO of 37889a6), passed
+28 of the sign-off command's checks, slack, slew, clocks, rtl, DRC, LVS,
+routing, crossings, equivalence, gate-level simulation and mutants among
+them, and meets the power goal (238.26 mW), but gave SIGNOFF FAIL on the
+cell-area goal (1.5477e6 um2 against 1.54e6). The own clock report (clk
+insertion and skew) and crossing report (296 clk to clk_h pairs) fail at ss,
+and the coupling report at both corners. No release run was made.
 
 The RTL changed for 1.2, so its freeze commit is the latest that changes it
-(9c12a67, the gated arrays packed for the rtl check), and 1.1 is still rebuilt from a checkout of 6edae7d with its own
+(35c7a0c, the repairs), and 1.1 is still rebuilt from a checkout of 6edae7d with its own
 flow. A 1.2 release needs one ``make signoff`` from a clean checkout that gives
 SIGNOFF PASS by itself, then the release run on that layout.
 

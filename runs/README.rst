@@ -5,7 +5,7 @@ These notes record the runs of the layout flow that decided something: what was 
 what the reports said, and what changed because of it. The flow itself is described
 by the Makefile, ``tools/pnr.mk`` and ``flow/``. Pictures of the latest run on the
 synthesized netlist are ``placed.png`` (cell density after detailed placement) and
-``routed.png`` (the clock wiring), both drawn from full18 by ``flow/picture.tcl``.
+``routed.png`` (the clock wiring), both drawn from full20 by ``flow/picture.tcl``.
 
 Records
 -------
@@ -68,6 +68,10 @@ Records
 * ``recovery_05_routed_balance.rst``: slew on long gate trunks and the reset
   tops, the clock balance on the routes in the ECO, detoured quiet nets, and
   the whole sign-off run of full18.
+* ``repair_01_frames_and_reads.rst``: five faults at the ports and their
+  fixes, the directed runs that show them, three checks made strict, the
+  mutant survivors of the repaired RTL, and full20, its ECO stops and its
+  sign-off.
 
 Summary
 -------
@@ -332,6 +336,15 @@ tracks. DRC counts the router's violations. Area is the design area that the flo
      - 129
      - 0 (router)
      - 4,437,776
+   * - full20, ``make signoff`` of ddbfc97, the frame and read repairs, ECO of 37889a6 (``repair_01``)
+     - synthesized, 77,103 cells, two lanes, 447 clock gates
+     - whole sign-off (SIGNOFF FAIL, cell-area goal)
+     - +0.060 (sign-off)
+     - 0 (sign-off)
+     - +0.070 (sign-off)
+     - 973
+     - 0 (router)
+     - 4,474,957
 
 The hold figure of the first two rows is the estimate after detailed routing, before
 the ECO stage existed in its present form. The throw-away netlist had four lanes and

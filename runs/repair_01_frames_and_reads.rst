@@ -94,6 +94,39 @@ The runs are outside ``design.json``, which allows twelve, so ``make
 bench-directed`` runs them in CI and ``[[extra_bench]]`` in
 ``signoff/oswego_zcp.toml`` lets the coverage and mutant checks use them.
 
+Mutant draw
+-----------
+
+The sign-off command's function checks on 35c7a0c (``--only
+lock,design,bench,coverage,mutants``, with the directed runs as an extra
+bench) passed: coverage 99.0% of lines and 98.3% of branches by the design's
+own bench, and the draw caught 28 of 30 over all modules and 19 of 20 in
+control logic (93.3% and 95.0% by the design's own bench). The draw moved
+with the new parser lines. Its survivors:
+
+- 23, ``rtl/zcp_parser.sv:553``, ``!plan_stale`` stuck at 1 in
+  ``class_host``. It lets a header be dropped for a PCIe reset in the cycle
+  after a bind or retire, one cycle before the RTL drops it. A scratch case
+  that binds two blocks, starts a 16-cycle ``pcie_rst_n`` pulse and retires
+  the older block at swept delays triggered it in 1 of 20 phases. Every
+  event word, write and the HOST_RESET count came out the same, and only the
+  timing of ``s_axis_tready`` inside the reset window differed. The
+  specification gives no latency from the ingress to the parser's view of a
+  reset, so no check from it can catch this mutant. It is listed as a
+  survivor without a test.
+- 26, ``rtl/zcp_lane.sv:233``, ``beat_accept && bt_last`` stuck at 0 in
+  lane 1's ``bad_received`` at the dispatch cycle. The term is 0 in every
+  reachable state. A packet's first beat reaches a lane one cycle after its
+  dispatch, so a beat for lane 1 in that cycle belongs to an earlier packet
+  that a PCIe reset abandoned, which sets ``sink``, and the parser gives the
+  first packet after a reset to lane 0. A monitor counted the trigger 0 times
+  over all 17 runs and a scratch stress of bad packets cut by resets. This is
+  an argument and a simulation count, not a proof.
+- 111, ``rtl/zcp_lane.sv:222``, ``!abandon`` stuck at 1 in lane 0's
+  ``fifo_push``, is the survivor shown equivalent by k-induction on the beat
+  buffer (``recovery_02_gating.rst``). The draw's own prover did not decide it
+  this time.
+
 Checks that passed too easily
 -----------------------------
 
@@ -113,8 +146,148 @@ Checks that passed too easily
   the four-state simulator fired it on an unknown read enable after reset,
   and the old wrapper passed the same stimulus.
 
+Layout full20
+-------------
+
+full20 is ``make signoff THREADS=8`` from a clean clone of ddbfc97, at
+/work/full20. Synthesis gave 77,117 cells (75,741 for the RTL of 9c12a67),
+and placement, the clock tree and routing ran as for full18: global route
+144 s with 973 tracks of overflow left to the detailed route, which ended
+with no violation after 477 s.
+
+The ECO stopped twice, and each time the fix went into the ECO script and the
+stage was run again on the same routes:
+
+- Round 0's clock balance removed the first of two delay cells ahead of an
+  ingress entry gate (``clk_gate_pad_17`` ahead of ``clk_gate_pad_424``), and
+  moving the second cell's input was refused because that cell is
+  dont-touch (ODB-0370). The balance now keeps a moved load's mark (a7a59eb).
+- Round 1's useful-skew step met a failing end whose cell has a clock pin
+  but no register clock (a clock gate's enable), and read a property of an
+  empty pin list (STA-2200). Such ends are now passed over (37889a6).
+
+The third ECO (37889a6) took 2,760 s. Its rounds, on the layout tool's own
+extraction:
+
+.. code-block:: text
+
+   eco: round 0 leaves 92 slew and capacitance misses over both modes, setup -0.843, hold 0.058 ns
+   eco: 32 failing registers behind 21 skew buffers
+   eco: round 1 leaves 18 slew and capacitance misses over both modes, setup -0.071, hold 0.079 ns
+   eco: round 2 leaves 0 slew and capacitance misses over both modes, setup -0.065, hold 0.080 ns
+   eco: round 5 leaves 0 slew and capacitance misses over both modes, setup -0.065, hold 0.081 ns
+
+The last round's end, lane 1's burst count, is the one that missed in
+full17 and full18. The final report, on sign-off's extraction, gives no
+negative setup slack and +0.07 ns of hold, so the route check passes with no
+``signoff/pending`` row.
+
+The own checks ran on the ECO's final SPEFs, which sign-off's extractor
+writes, while sign-off ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - full18
+     - full20
+   * - Clock report, ss (max RC)
+     - clk 3.893 to 4.667 ns, skew 0.774 (FAIL)
+     - clk 3.678 to 4.907 ns, skew 1.228 (FAIL); clk_h 4.266 to 4.678, clk_q 4.340 to 4.480 (ok)
+   * - Clock report, ff (min RC)
+     - pass
+     - pass
+   * - Crossing report, ss
+     - 1 scan pair over 0.6 ns (FAIL)
+     - 296 pairs over 0.6 ns, worst functional 0.624, worst scan 0.579 (FAIL)
+   * - Crossing report, ff
+     - pass
+     - pass
+   * - Reset assertion, func and shift at ss and ff
+     - pass
+     - pass
+   * - Coupling on the quiet nets
+     - 1 net over 0.33 at ss, 2 at ff, worst 0.370
+     - 4 nets at each corner, worst 0.369 at ss and 0.392 at ff (all ``scan_en``)
+   * - Scan shift, four-state check
+     - pass
+     - pass
+   * - Each own check on its bad input
+     - refused
+     - refused
+
+The latest clk register is a quarter entry of lane 1's beat buffer
+(``g_lane[1].u_lane/u_fifo.entry[5154]``). Its gate tree has a trunk, a
+repeater, a branch buffer and a leaf buffer below the gate, and the trunk
+alone reads 0.49 ns of slew. The new RTL moved the placement, so more of the
+beat buffer's quarter-entry registers spread past the 1.3 mm trunk rule and
+got branched trees, where full18's latest was an ingress entry. The 296
+crossing misses are all functional clk to clk_h pairs from four lane phase
+registers (``u_lane_phase.q[155]`` and ``q[452]`` of each lane, clk at 4.02
+ns) into the write master's queue (clk_h at 4.62 to 4.64 ns), 0.601 to 0.624
+ns apart. No fix was tried in this pass.
+
+Sign-off of full20
+------------------
+
+``make signoff`` went on from the ECO to the views, the GDS and the whole
+sign-off at two jobs in the same checkout (37889a6). It took 7,296 s to its
+last check:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 4099 s
+   PASS  clocks       16 of 16 items passed, 5555 s
+   PASS  routing      6 of 6 items passed, 5772 s
+   PASS  mutants      2 of 2 items passed, 7296 s
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail cell_area_um2: 1.5477e+06 (at most 1.54e+06)
+   SIGNOFF FAIL oswego_zcp (not signed off): 28 passed; failed: goals
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - full18
+     - full20
+   * - Synthesized cells
+     - 75,727
+     - 77,103
+   * - ``cell_area_um2``
+     - 1.5105e6
+     - 1.5477e6 (goal at most 1.54e6)
+   * - ``power_mw``
+     - 238.63
+     - 238.26 (goal at most 290)
+   * - Setup and hold slack (ns)
+     - +0.020, +0.063
+     - +0.060, +0.070
+   * - Wire length (um)
+     - 6.9694e6
+     - 7.2673e6
+   * - IR drop, VDD and VSS
+     - 0.66%, 0.63%
+     - 0.63%, 0.62%
+   * - Mutants, all and control
+     - 27 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+
+The peak memory of each check was logged by ``scripts/peak_memory.py``: the
+routing check's tool took 26.25 GB, DRC 6.29 GB and LVS 5.08 GB, and 26.25 GB
+was the most at one time. The cell-area miss is listed in
+``signoff/pending``. ``runs/signoff.csv`` keeps release 1.1's figures, since
+full20 is not signed off. ``make signoff`` stops at a failing sign-off, so the
+own checks are those run beside it, in the table above.
+
 Not covered
 -----------
+
+- No release run was made, and the cell-area goal is missed by 0.5%.
+- In full20's checkout the coupling report's bad-input target failed,
+  because the pending-row pattern took lower-case corner names only, so its
+  test row never matched. With the fix (2d80ddc), ``coupling-report`` and
+  ``coupling-report-fails`` were run on full20's build: both corners pass as
+  PENDING within the row, and the three bad inputs are refused.
 
 - The bench cannot change NUM_LANES, so the five-lane form of the first
   fault was run only in a scratch copy of the bench, not in the project's.
