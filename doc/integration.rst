@@ -516,7 +516,7 @@ Not run or not checked
   unmirrored block was signed off.
 - The forwarded clocks' latencies above come from flat timing of the hand-off
   views, not from sign-off.
-- Nothing is pending at sign-off. The clear-to-output timing of the local
+- Nothing was pending at release 1.1's sign-off. The clear-to-output timing of the local
   resets into other domains is checked by the project's own reset-assertion
   report (``make reset-report``) in func at ss and ff, and not by sign-off.
 - The coupling report bounds the glitch on the reset, ``scan_en`` and
