@@ -136,23 +136,77 @@ proc widen_quiet_nets {names {lower 0}} {
   }
 }
 
-proc repair_quiet_coupling {stage ceiling rounds} {
+# Nets that the router's last report lists as open
+proc open_nets {} {
+  global reports
+  set names {}
+  set handle [open $reports/eco_drc.rpt]
+  set type {}
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^violation type: (.*)$} $line -> type]} continue
+    if {$type eq "Open" && [regexp {srcs: net:(\S+)} $line -> name]} {
+      lappend names $name
+    }
+  }
+  close $handle
+  return [lsort -unique $names]
+}
+
+proc route_quiet_round {} {
   global reports top_signal_layer antenna_eco_rounds antenna_margin
+  detailed_route -bottom_routing_layer met1 -top_routing_layer $top_signal_layer \
+    -output_drc $reports/eco_drc.rpt -verbose 1
+  for {set antenna_round 0} {$antenna_round < $antenna_eco_rounds} {incr antenna_round} {
+    set faults [check_antennas -report_file $reports/antenna_eco.rpt]
+    if {![string is integer -strict $faults] || $faults == 0} break
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $antenna_margin
+    detailed_route -bottom_routing_layer met1 -top_routing_layer $top_signal_layer \
+      -output_drc $reports/eco_drc.rpt -verbose 1
+  }
+}
+
+# A net that the router leaves open at its wider rule goes back to the rule it had
+# and is routed again, and the rounds end there. On full21's routes the second round
+# put eleven nets at the widest spacing, and the router left all eleven open at
+# their pins.
+proc repair_quiet_coupling {stage ceiling rounds} {
+  global block
   for {set round 0} {$round < $rounds} {incr round} {
     set names [quiet_nets_over $stage $round $ceiling]
     if {![llength $names]} break
+    set before {}
+    foreach name $names {
+      set rule [[$block findNet $name] getNonDefaultRule]
+      dict set before $name [expr {$rule eq "NULL" ? "" : [$rule getName]}]
+    }
     remove_fillers
     global_route -start_incremental
     widen_quiet_nets $names
     global_route -end_incremental
-    detailed_route -bottom_routing_layer met1 -top_routing_layer $top_signal_layer \
-      -output_drc $reports/eco_drc.rpt -verbose 1
-    for {set antenna_round 0} {$antenna_round < $antenna_eco_rounds} {incr antenna_round} {
-      set faults [check_antennas -report_file $reports/antenna_eco.rpt]
-      if {![string is integer -strict $faults] || $faults == 0} break
-      repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $antenna_margin
-      detailed_route -bottom_routing_layer met1 -top_routing_layer $top_signal_layer \
-        -output_drc $reports/eco_drc.rpt -verbose 1
+    route_quiet_round
+    set open [lmap name [open_nets] {
+      if {$name ni $names} continue
+      set name
+    }]
+    if {[llength $open]} {
+      global_route -start_incremental
+      foreach name $open {
+        set net [$block findNet $name]
+        set rule [dict get $before $name]
+        if {$rule eq ""} {
+          $net setNonDefaultRule NULL
+        } else {
+          assign_ndr -ndr $rule -net $name
+        }
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      global_route -end_incremental
+      route_quiet_round
+      puts "eco: coupling $stage round $round, [llength $open] nets open at the wider rule went back: $open"
+      read_corner_parasitics 5_eco_round
+      break
     }
     read_corner_parasitics 5_eco_round
   }
@@ -472,6 +526,7 @@ proc rebalance_clk_gates {} {
     lassign $group clock pin sinks chain
     lassign [dict get $aims $clock] earliest latest
     if {![llength $sinks]} continue
+    set label [pin_label $pin]
     set arrivals [lmap iterm $sinks {pin_arrival [sink_name $iterm]}]
     set low [tcl::mathfunc::min {*}$arrivals]
     set high [tcl::mathfunc::max {*}$arrivals]
@@ -523,7 +578,7 @@ proc rebalance_clk_gates {} {
           }] $in_net
           odb::dbInst_destroy $inst
           odb::dbNet_destroy $out_net
-          lappend reroute $in_net
+          lappend reroute [$in_net getName]
           set pads [lreplace $pads $index_of $index_of]
           incr removed
         } else {
@@ -537,7 +592,7 @@ proc rebalance_clk_gates {} {
         set floor [expr {$floor - $best_saving}]
       }
       puts [format "clock balance: %s %.3f to %.3f ns, %.3f ns over after the cuts" \
-        [pin_label $pin] $low $high $excess]
+        $label $low $high $excess]
     } elseif {$low < $earliest} {
       set room [expr {min($earliest - $low, $latest - $high)}]
       set cell {}
@@ -550,7 +605,7 @@ proc rebalance_clk_gates {} {
       }
       if {$cell eq {}} {
         puts [format "clock balance: %s %.3f to %.3f ns, no delay cell fits %.3f ns" \
-          [pin_label $pin] $low $high $room]
+          $label $low $high $room]
         continue
       }
       if {[string match *dbITerm* $pin]} {
@@ -571,11 +626,19 @@ proc rebalance_clk_gates {} {
       incr index
       incr added
       puts [format "clock balance: %s %.3f to %.3f ns, %s ahead (%.3f ns)" \
-        [pin_label $pin] $low $high $cell [dict get $delays $cell]]
+        $label $low $high $cell [dict get $delays $cell]]
     }
   }
   puts "clock balance: [llength $groups] groups, $removed delay cells removed, $swapped made smaller, $added added"
-  return $reroute
+  # A net kept for rerouting may have gone with a later removal in the same chain.
+  set nets {}
+  foreach name [lsort -unique $reroute] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
 }
 
 # ROUNDS
