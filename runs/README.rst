@@ -72,6 +72,10 @@ Records
   fixes, the directed runs that show them, three checks made strict, the
   mutant survivors of the repaired RTL, and full20, its ECO stops and its
   sign-off.
+* ``closure_11_branched_trees.rst``: why full20's branched gate trees miss
+  clk's insertion and skew, the trials of a new tree structure and ECO
+  balance on full20's placement (full21), and why they were not kept. The
+  trials' flow is ``closure_11_full21.patch``, applied to b06e113.
 
 Summary
 -------
@@ -345,6 +349,33 @@ tracks. DRC counts the router's violations. Area is the design area that the flo
      - 973
      - 0 (router)
      - 4,474,957
+   * - full21, ``make eco`` of ``closure_11_full21.patch`` on b3a5846 (``closure_11``), not kept
+     - synthesized, 77,103 cells, two lanes, 447 clock gates
+     - ECO, no sign-off
+     - -0.35 (ECO)
+     - -0.42 (ECO)
+     - +0.07 (ECO)
+     - 84
+     - 0 (router, before the ECO)
+     - 4,487,832
+   * - full22, full21's routes, its ECO alone with full20's aims (``closure_11``), not kept
+     - synthesized, 77,103 cells, two lanes, 447 clock gates
+     - ECO
+     - 0.00 (ECO)
+     - 0.00 (ECO)
+     - +0.07 (ECO)
+     - 84
+     - 0 (router, before the ECO)
+     - 4,479,937
+   * - full23, as full22 with fewer delay-cell swaps (``closure_11``), not kept
+     - synthesized, 77,103 cells, two lanes, 447 clock gates
+     - ECO
+     - -0.02 (ECO)
+     - -0.06 (ECO)
+     - +0.06 (ECO)
+     - 84
+     - 0 (router, before the ECO)
+     - 4,486,711
 
 The hold figure of the first two rows is the estimate after detailed routing, before
 the ECO stage existed in its present form. The throw-away netlist had four lanes and
