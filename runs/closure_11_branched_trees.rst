@@ -262,6 +262,35 @@ checked register by register).
      - none (worst functional 0.595, scan 0.549)
      - none
 
+- **E4**: E3, with one more pass after the timing rounds that balances the
+  clocks again on sign-off's extraction of the rounds' result and repairs
+  nothing after it. Rounds 0 to 5 repeated E3's figures; the last pass
+  stopped in the clock balance with a script fault ('invalid command name
+  "NULL"', ``flow/eco.tcl`` line 895 of that variant) and left no layout.
+  Not traced.
+
+Sign-off of full22
+------------------
+
+full22's layout (its ECO's ``5_eco.def``, with its GDS and views made by the
+flow's own steps run alone) went through ``signoff run
+signoff/oswego_zcp.toml -j 2 --record`` in the trial's checkout, to see how
+the new structure fares beyond the own reports. Results as logged:
+
+- Passed: lock, design, size, structure, equiv (6 of 6), crossings, antenna,
+  placement, lvs (11 of 11), drc (3 of 3), coverage, bench (15 of 15), power,
+  grid, macros, parasitics, corners, ir, rtl (7 of 7), exceptions, clocks
+  (clock-pin slew at tt), constrained, sdc and gatesim (24 of 24).
+- Failed: electrical, 15 pins over the slew limit in each mode at ss, the
+  leaves of ``clk_gate_tree_0`` (worst 0.785 ns against 0.75); slack, one
+  endpoint, setup func ss -0.072 ns from the port ``s_axis_tvalid`` to
+  ``u_ingress/s_axis_tready``.
+- Not finished: the routing, mutants and goals checks were still running
+  when the run was stopped after about two hours, at the end of this work;
+  they gave no result.
+
+full22 therefore does not pass sign-off either.
+
 Result
 ------
 
@@ -324,6 +353,6 @@ What the trials show:
   extraction, where full20 has no slew miss. Not traced.
 
 Next steps that these point to: a second clock balance after the last timing
-round, on its extraction and with delay cells placed only, so that no
-repair follows it; and removing the repairs' buffer chains on the ingress to
+round, on its extraction, so that no repair follows it (E4 tried this and
+stopped on a script fault); and removing the repairs' buffer chains on the ingress to
 parser nets before the rounds repair them again.
