@@ -151,13 +151,24 @@ puts "clock tree: [llength $taps] taps, [llength $divided_gate_nets] clock gates
 # quarter entry of a beat buffer spreads its 36 or 37 registers over up to 1 mm, where
 # the builder gave it four levels and 1.15 ns. Gates with more groups, the lane gates
 # among them, keep the builder's tree.
+# A gate whose tree has branches comes one level deeper, and its gate is grouped apart
+# below, so that the builder's tree above it is shallower.
 set gate_tree_nets {}
+set branched_gate_pins {}
 foreach net $gate_nets {
-  if {[build_gate_tree $net clk_gate_tree_[llength $gate_tree_nets]]} {
+  set prefix clk_gate_tree_[llength $gate_tree_nets]
+  if {[build_gate_tree $net $prefix]} {
     lappend gate_tree_nets $net
+    if {[$block findInst ${prefix}_branch0] ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend branched_gate_pins [[$iterm getInst] findITerm CLK]
+        }
+      }
+    }
   }
 }
-set gate_taps [build_tap_star $gate_root_net clk_gate_tap 1]
+set gate_taps [build_tap_star $gate_root_net clk_gate_tap 1 $branched_gate_pins]
 
 # The star's first inverter takes the gate root buffer's place on the trunk, which
 # leaves the gated trees 0.27 ns earlier. The buffer stood only to gather the gates.
@@ -170,7 +181,8 @@ if {[lindex $gate_taps 0] ne $gate_root_net} {
   odb::dbInst_destroy $gate_root
   odb::dbNet_destroy $gate_root_net
 }
-puts "clock tree: [llength $gate_taps] taps to the gates, [llength $gate_tree_nets] gates with trees of their own"
+puts "clock tree: [llength $gate_taps] taps to the gates, [llength $gate_tree_nets] gates with trees of their own,\
+  [llength $branched_gate_pins] of them branched"
 
 # TREES
 # A gate on a divided clock has a tap of its own, which drives it directly; the
@@ -206,6 +218,7 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+balance_branches
 set ceilings [concat [lrepeat [llength $clk_taps] $balance_target_clk] \
   [lrepeat [llength $divided_taps] $balance_target_divided]]
 balance_trees $taps $ceilings

@@ -444,7 +444,8 @@ proc build_gate_tree {net prefix} {
       set in_net $trunk
       set distance [expr {abs($x - [lindex $trunk_spot 0]) + abs($y - [lindex $trunk_spot 1])}]
       if {$distance > $gate_branch_reach} {
-        set in_net [add_clock_cell $gate_branch_buffer ${prefix}_repeater$index $trunk \
+        set in_net [add_clock_cell $gate_trunk_buffer ${prefix}_far_trunk$index $net {*}$trunk_spot]
+        set in_net [add_clock_cell $gate_branch_buffer ${prefix}_repeater$index $in_net \
           {*}[free_spot [expr {($x + [lindex $trunk_spot 0]) / 2}] [expr {($y + [lindex $trunk_spot 1]) / 2}]]]
       }
       lappend branches [list [add_clock_cell $gate_branch_buffer ${prefix}_branch$index $in_net $x $y] $part]
@@ -469,8 +470,11 @@ proc build_gate_tree {net prefix} {
 # tap_max_sinks cut in halves. A clock gate is a group of its own: in a group with
 # registers, the builder would delay them all by the time of the gate's own tree.
 # Where a net drives gates alone (gates_as_sinks), they are grouped like registers.
-proc tap_groups {points {gates_as_sinks 0}} {
+proc tap_groups {points {gates_as_sinks 0} {min_sinks {}}} {
   global tap_pitch tap_min_sinks tap_max_sinks clock_gate_pattern
+  if {$min_sinks eq {}} {
+    set min_sinks $tap_min_sinks
+  }
   set squares {}
   set gates {}
   foreach point $points {
@@ -483,7 +487,7 @@ proc tap_groups {points {gates_as_sinks 0}} {
   set large {}
   set small {}
   dict for {square group} $squares {
-    if {[llength $group] >= $tap_min_sinks} {
+    if {[llength $group] >= $min_sinks} {
       lappend large $group
     } else {
       lappend small $group
@@ -521,7 +525,7 @@ proc tap_groups {points {gates_as_sinks 0}} {
 # star_fanout cells, so every cell there drives short stubs only. A line holds an odd
 # or even number of inverters, so that each tap sees an even number before it. The tap
 # nets are returned for the tree builder.
-proc build_tap_star {net prefix {gates_as_sinks 0}} {
+proc build_tap_star {net prefix {gates_as_sinks 0} {apart {}}} {
   global tree_inverter tree_spacing star_fanout star_spread clock_gate_pattern
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set points {}
@@ -538,7 +542,20 @@ proc build_tap_star {net prefix {gates_as_sinks 0}} {
       lappend points $point
     }
   }
-  set groups [tap_groups $points $gates_as_sinks]
+  # Sinks listed apart are grouped among themselves, each square on its own tap.
+  set near {}
+  set far {}
+  foreach point $points {
+    if {[lindex $point 2] in $apart} {
+      lappend far $point
+    } else {
+      lappend near $point
+    }
+  }
+  set groups [tap_groups $near $gates_as_sinks]
+  if {[llength $far]} {
+    lappend groups {*}[tap_groups $far $gates_as_sinks 1]
+  }
   if {[llength $groups] == 1} {
     return [list $net]
   }
@@ -683,6 +700,61 @@ proc balance_trees {nets ceilings} {
     if {!$padded} break
     estimate_parasitics -placement
   }
+}
+
+# Branches of the gate trees: each branch buffer of a tree whose window's centre lies
+# more than branch_tolerance before the latest branch of its own tree gets a delay cell
+# ahead of it, until each tree's branches lie together. A far branch's line from its
+# own trunk buffer beside the gate runs up to 1 mm, and its registers came 0.35 to
+# 0.45 ns after the near branches' at the placement estimate.
+proc balance_branches {} {
+  global branch_tolerance balance_rounds branch_pad_cells
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set trees {}
+  foreach inst [block_insts {regexp {^clk_gate_tree_\d+_branch\d+$} [$inst getName]}] {
+    regexp {^(clk_gate_tree_\d+)_branch} [$inst getName] -> tree
+    dict lappend trees $tree $inst
+  }
+  set latest {}
+  set pads 0
+  for {set round 0} {$round < $balance_rounds} {incr round} {
+    set padded 0
+    dict for {tree branches} $trees {
+      set centres [lmap branch $branches {
+        set arrivals [lmap iterm [clock_sinks [output_net_of $branch]] {
+          get_property [get_pins [sink_name $iterm]] arrival_max_rise
+        }]
+        expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}
+      }]
+      if {$round == 0} {
+        dict set latest $tree [tcl::mathfunc::max {*}$centres]
+      }
+      foreach branch $branches centre $centres {
+        set late [expr {[dict get $latest $tree] - $centre}]
+        if {$late <= $branch_tolerance} continue
+        set cell {}
+        foreach pad $branch_pad_cells {
+          lassign $pad master delay
+          if {$delay <= $late + $branch_tolerance / 2.0} {
+            set cell $master
+            break
+          }
+        }
+        if {$cell eq {}} continue
+        set pin [$branch findITerm A]
+        lassign [$branch getLocation] x y
+        set pad_net [add_clock_cell $cell ${tree}_pad$pads [$pin getNet] \
+          [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        move_loads [list $pin] $pad_net
+        puts [format "clock tree: round %d %s %.3f ns early, %s ahead" $round [$branch getName] $late $cell]
+        incr pads
+        incr padded
+      }
+    }
+    if {!$padded} break
+    estimate_parasitics -placement
+  }
+  puts "clock tree: [dict size $trees] branched gate trees, $pads delay cells ahead of their branches"
 }
 
 # Insertion of each reset tree in functional mode: the latest and earliest arrival at a

@@ -5,9 +5,30 @@ set quiet_detour 2.0               ;# routed over straight length above which a 
 set eco_clk_skew_latest 4.15       ;# ns, latest clk register that the useful-skew step may delay
 set eco_divided_latest 4.60        ;# ns at ss on sign-off's extraction, latest register of a clk_h or clk_q tap
 set eco_divided_earliest 4.15      ;# ns, the same for the earliest
+# A delay cell is made smaller only into one of these. A clkbuf_2 in place of a
+# clkbuf_4 ahead of a clkinv_16 gave 0.353 ns of slew and made its tap later (full22).
+set eco_swap_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkbuf_8}
+# The last clock balance, after the timing rounds, on sign-off's extraction of their
+# routes. A step may pass the latest aim by eco_clk_step, and the last rounds moved
+# clk's latest register by 0.02 ns in the trial of this stage, so the aim stands
+# 0.14 ns below the insertion limit (4.5 ns).
+set eco_final_clk_latest 4.36      ;# ns at ss, latest clk register of a group (a step may pass it by eco_clk_step)
+set eco_final_clk_earliest 4.05    ;# ns, the same for the earliest
+# The same for the taps of clk_h and clk_q. In the trial, 44 clk_h to clk pairs missed
+# the crossing limit by up to 8 ps, from translation cache registers at 4.59 ns into
+# lane 1's ungated registers at 3.99 ns.
+set eco_final_divided_latest 4.55  ;# ns at ss, latest register of a clk_h or clk_q tap
+set eco_final_passes 5             ;# balance passes after the rounds, each measured on new routes
+set eco_last_rounds 2              ;# repair rounds after the clock passes, on sign-off's extraction
+set eco_detour 4.0                 ;# routed over straight length above which a net is routed again in the last rounds
+set eco_detour_min 600.0           ;# um, the same nets' least routed length
+set eco_split_slew 0.60            ;# ns at ss, a gate tree's buffer output above which its loads are split
 
 set ::clock_tree_built 1
-load_stage 4_3_fill all
+# A run may resume after the timing rounds (ECO_RESUME=rounds) from the database that
+# they saved, to repeat the last clock passes alone.
+set resume [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME) eq "rounds"}]
+load_stage [expr {$resume ? "5_eco_rounds" : "4_3_fill"}] all
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
@@ -44,10 +65,12 @@ proc read_corner_parasitics {name} {
     read_spef -corner $scene $results/${name}_$end.spef
   }
 }
-read_corner_parasitics 4_3_fill
-report_tns
-report_wns
-report_worst_slack -min
+if {!$resume} {
+  read_corner_parasitics 4_3_fill
+  report_tns
+  report_wns
+  report_worst_slack -min
+}
 
 # COUPLING
 # A quiet net whose coupling still exceeds quiet_repair_ceiling of its capacitance on
@@ -60,8 +83,11 @@ report_worst_slack -min
 # passed seven nets that sign-off's extraction put over the ceiling.
 set coupling_script [file join [file dirname [info script]] .. scripts coupling_report.py]
 set extract_script [file join [file dirname [info script]] extract_rc.tcl]
-create_ndr -name quiet_wide_spacing -spacing $quiet_wide_spacing -width *1
-create_ndr -name quiet_widest_spacing -spacing $quiet_widest_spacing -width *1
+foreach {rule spacing} [list quiet_wide_spacing $quiet_wide_spacing quiet_widest_spacing $quiet_widest_spacing] {
+  if {[$block findNonDefaultRule $rule] eq "NULL"} {
+    create_ndr -name $rule -spacing $spacing -width *1
+  }
+}
 
 # The route stages made the low rule for the long quiet nets, and the database keeps it.
 if {[$block findNonDefaultRule quiet_low_spacing] eq "NULL"} {
@@ -211,7 +237,9 @@ proc repair_quiet_coupling {stage ceiling rounds} {
     read_corner_parasitics 5_eco_round
   }
 }
-repair_quiet_coupling before $quiet_repair_ceiling $quiet_repair_rounds
+if {!$resume} {
+  repair_quiet_coupling before $quiet_repair_ceiling $quiet_repair_rounds
+}
 
 # LONG QUIET LINES
 # A quiet net on met1 and met2 can detour far round the congestion there. One reset
@@ -432,8 +460,8 @@ proc move_held_loads {iterms net} {
   }
 }
 
-proc rebalance_clk_gates {} {
-  global block clock_gate_pattern pad_cells eco_clk_latest eco_clk_earliest eco_clk_step \
+proc rebalance_clk_gates {eco_clk_earliest eco_clk_latest} {
+  global block clock_gate_pattern pad_cells eco_clk_step eco_swap_cells \
     eco_divided_latest eco_divided_earliest
   set dbu [$block getDbUnitsPerMicron]
   foreach {scene end} {func_slow max shift_slow max func_fast min shift_fast min} {
@@ -465,7 +493,28 @@ proc rebalance_clk_gates {} {
     set pin [$inst findITerm CLK]
     lassign [clock_chain_ahead [$pin getNet]] chain tap
     if {![string match *clk_gate_tap* [$tap getName]]} continue
-    lappend groups [list clk $pin [clock_sinks [[$inst findITerm GCLK] getNet]] $chain]
+    set gclk [[$inst findITerm GCLK] getNet]
+    set tree {}
+    foreach iterm [$gclk getITerms] {
+      if {[$iterm isInputSignal]} {
+        regexp {^(clk_gate_tree_\d+)_(far_)?trunk} [[$iterm getInst] getName] -> tree
+      }
+    }
+    lappend groups [list clk $pin [clock_sinks $gclk] $chain $tree]
+  }
+  # Each branch of a gate's own tree, with the delay cells ahead of it. A far branch's
+  # line reached its registers 0.3 to 0.5 ns after the near branches on the routes,
+  # where the placement estimate that the tree stage balanced on had them together.
+  # A branch is judged after its gate's step above. A buffer split by
+  # split_slow_gate_nets below and its twin are branches too: each half of the loads
+  # comes earlier than the whole did, by a different amount.
+  foreach inst [block_insts {expr {[regexp {^clk_gate_tree_\d+_(branch\d+|\w+_twin)$} [$inst getName]] || \
+    ([string match clk_gate_tree_* [$inst getName]] \
+    && [[ord::get_db_block] findInst [$inst getName]_twin] ne "NULL")}}] {
+    regexp {^(clk_gate_tree_\d+)_} [$inst getName] -> tree
+    set pin [$inst findITerm A]
+    lassign [clock_chain_ahead [$pin getNet]] chain
+    lappend groups [list clk $pin [clock_sinks [output_net_of $inst]] $chain $tree branch]
   }
   set register_root [$block findInst clk_register_root]
   set nets [list [output_net_of $register_root]]
@@ -518,27 +567,55 @@ proc rebalance_clk_gates {} {
   set removed 0
   set swapped 0
   set added 0
+  set lifted 0
   set reroute {}
   set index 0
   set aims [dict create clk [list $eco_clk_earliest $eco_clk_latest] \
     clk_h [list $eco_divided_earliest $eco_divided_latest] clk_q [list $eco_divided_earliest $eco_divided_latest]]
+  # Every arrival is read before the first edit: the timer reads an edited net
+  # without its parasitics.
+  set snapshot [lmap group $groups {
+    lmap iterm [lindex $group 2] {pin_arrival [sink_name $iterm]}
+  }]
+  set pad_delay {}
+  foreach inst [block_insts {string match clk_*pad* [$inst getName]}] {
+    set name [$inst getName]
+    dict set pad_delay $name [expr {[pin_arrival $name/X] - [pin_arrival $name/A]}]
+  }
+  set lifts {}
   foreach group $groups {
-    lassign $group clock pin sinks chain
+    lassign $group clock pin sinks chain tree kind
+    if {$kind eq "branch" || $tree eq {} || [$block findInst ${tree}_branch0] eq "NULL"} continue
+    # The gate's pin is judged where it will hang once the delay cells ahead are cut.
+    lassign [clock_chain_ahead [$pin getNet]] chain top_net
+    set top [expr {[llength $chain] ? "[[lindex $chain end] getName]/A" : [sink_name $pin]}]
+    lassign [lift_point $top_net] lift_net anchor
+    if {$lift_net ne {}} {
+      dict set lifts [sink_name $pin] [list $lift_net [expr {[pin_arrival $top] - [pin_arrival $anchor]}]]
+    }
+  }
+  set shifts {}
+  foreach group $groups measured $snapshot {
+    lassign $group clock pin sinks chain tree kind
     lassign [dict get $aims $clock] earliest latest
     if {![llength $sinks]} continue
-    set label [pin_label $pin]
-    set arrivals [lmap iterm $sinks {pin_arrival [sink_name $iterm]}]
+    set shift 0.0
+    if {$kind eq "branch" && [dict exists $shifts $tree]} {
+      set shift [dict get $shifts $tree]
+    }
+    set arrivals [lmap arrival $measured {expr {$arrival - $shift}}]
     set low [tcl::mathfunc::min {*}$arrivals]
     set high [tcl::mathfunc::max {*}$arrivals]
-    if {$high > $latest && [llength $chain]} {
+    set label [pin_label $pin]
+    set branched [expr {$kind ne "branch" && $tree ne {} && [$block findInst ${tree}_branch0] ne "NULL"}]
+    if {$high > $latest && ([llength $chain] || $branched)} {
       # Each step takes the cut, a removal or a smaller delay cell, that leaves least
       # over the aim and then passes it least. A step may pass the aim by
       # eco_clk_step, or by more while the gate's earliest register stays at
       # eco_clk_earliest or later.
       set excess [expr {$high - $latest}]
       set pads [lmap inst $chain {
-        set name [$inst getName]
-        list $inst [expr {[pin_arrival $name/X] - [pin_arrival $name/A]}]
+        list $inst [dict get $pad_delay [$inst getName]]
       }]
       set floor [expr {$low - $earliest}]
       while {$excess > $eco_clk_step} {
@@ -550,6 +627,7 @@ proc rebalance_clk_gates {} {
           set options [list [list remove $delay]]
           foreach cell $pad_cells {
             set master [lindex $cell 0]
+            if {$master ni $eco_swap_cells} continue
             if {[dict get $delays $master] < $delay - 0.05} {
               lappend options [list $master [expr {$delay - [dict get $delays $master]}]]
             }
@@ -590,6 +668,33 @@ proc rebalance_clk_gates {} {
         }
         set excess [expr {$excess - $best_saving}]
         set floor [expr {$floor - $best_saving}]
+        if {$tree ne {} && $kind ne "branch"} {
+          if {![dict exists $shifts $tree]} {
+            dict set shifts $tree 0.0
+          }
+          dict set shifts $tree [expr {[dict get $shifts $tree] + $best_saving}]
+        }
+      }
+      # LIFT
+      # A branched gate still over once every delay cell ahead of it is cut moves its
+      # clock pin two inverters up the builder's tree above it. The gates of lane 1's beat
+      # buffer hang 34 to a leaf inverter there, whose net ran 0.9 mm and arrived 0.4 ns
+      # after the tap's.
+      if {$excess > $eco_clk_step && $branched && [dict exists $lifts [sink_name $pin]]} {
+        lassign [dict get $lifts [sink_name $pin]] lift_net saving
+        if {![llength $pads]} {
+          if {$saving > 2 * $eco_clk_step} {
+            lappend reroute [[$pin getNet] getName] [$lift_net getName]
+            move_held_loads [list $pin] $lift_net
+            set excess [expr {$excess - $saving}]
+            if {![dict exists $shifts $tree]} {
+              dict set shifts $tree 0.0
+            }
+            dict set shifts $tree [expr {[dict get $shifts $tree] + $saving}]
+            incr lifted
+            puts [format "clock balance: %s lifted to %s, %.3f ns earlier" $label [$lift_net getName] $saving]
+          }
+        }
       }
       puts [format "clock balance: %s %.3f to %.3f ns, %.3f ns over after the cuts" \
         $label $low $high $excess]
@@ -619,17 +724,26 @@ proc rebalance_clk_gates {} {
         set in_net $pin
       }
       lassign [[[lindex $moved 0] getInst] getLocation] x y
+      # A later pass finds the names of the earlier passes' delay cells taken.
+      while {[$block findInst clk_eco_pad_$index] ne "NULL"} {
+        incr index
+      }
       set pad_net [add_clock_cell $cell clk_eco_pad_$index $in_net \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
       move_held_loads $moved $pad_net
       set_dont_touch [get_cells clk_eco_pad_$index]
+      if {$tree ne {} && $kind ne "branch"} {
+        dict set shifts $tree [expr {-[dict get $delays $cell]}]
+      }
       incr index
       incr added
       puts [format "clock balance: %s %.3f to %.3f ns, %s ahead (%.3f ns)" \
         $label $low $high $cell [dict get $delays $cell]]
     }
   }
-  puts "clock balance: [llength $groups] groups, $removed delay cells removed, $swapped made smaller, $added added"
+  puts "clock balance: [llength $groups] groups, $removed delay cells removed, $swapped made smaller,\
+    $added added, $lifted gates lifted"
+  set ::balance_edits [expr {$removed + $swapped + $added + $lifted}]
   # A net kept for rerouting may have gone with a later removal in the same chain.
   set nets {}
   foreach name [lsort -unique $reroute] {
@@ -639,6 +753,105 @@ proc rebalance_clk_gates {} {
     }
   }
   return $nets
+}
+
+# The net two inverters above a clock net, of the same polarity, and the pin of the
+# upper inverter's input where it is read; none where a cell on the way is no inverter.
+proc lift_point {net} {
+  set anchor {}
+  foreach step {1 2} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {} || ![string match *inv_* [[$driver getMaster] getName]]} {
+      return {}
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return {}
+    }
+    set net [$input getNet]
+    set anchor [sink_name $input]
+  }
+  # The lift stays within the gate's own tap: its net or a net of the builder's tree
+  # below it. Lifted onto the gate star's clk_gate_tap_fan1_1_out, the parser's output
+  # gate came 0.70 ns earlier, and the load that it added there made every gate of
+  # lane 0's beat buffer 0.1 ns later (trial of the last clock passes on full24).
+  if {![regexp {^(clknet_\w+_)?clk_gate_tap_\d+_out$} [$net getName]]} {
+    return {}
+  }
+  return [list $net $anchor]
+}
+
+# PLACEMENT AND ROUTING OF A ROUND
+# Called after global_route -start_incremental and the round's edits; masters holds
+# each cell's master from before them, and extra_nets the nets that lost loads.
+proc legalize_and_route {masters extra_nets label} {
+  global block padded_cells place_padding quiet_lifted widened quiet_layers reports \
+    top_signal_layer antenna_eco_rounds antenna_margin
+  # Standing cells are locked while the new and resized ones are legalized, so that
+  # only those move.
+  set changed {}
+  set standing {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend standing $inst
+    }
+  }
+  foreach inst $standing {
+    $inst setPlacementStatus LOCKED
+  }
+  set_placement_padding -masters $padded_cells -left $place_padding -right $place_padding
+  detailed_placement
+  foreach inst $standing {
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco: $label, [llength $changed] cells new or resized"
+
+  # The wires of every net at a new or resized cell are taken up and routed again.
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  # Nets that lost a delay cell or loads in the clock balance
+  foreach net $extra_nets {
+    dict set nets [$net getName] $net
+  }
+  foreach net [dict values $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  protect_quiet_nets
+  # A lifted net keeps its rule on met3 and met4, where protect_quiet_nets would
+  # lower it again by its span.
+  foreach name $quiet_lifted {
+    assign_ndr -ndr [expr {$name in $widened ? "quiet_widest_spacing" : "quiet_wide_spacing"}] -net $name
+    set_net_routing -layers $quiet_layers [get_nets $name]
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer met1 -top_routing_layer $top_signal_layer \
+    -output_drc $reports/eco_drc.rpt -verbose 1
+
+  # Rerouted long nets can break the antenna rules again.
+  for {set antenna_round 0} {$antenna_round < $antenna_eco_rounds} {incr antenna_round} {
+    set faults [check_antennas -report_file $reports/antenna_eco.rpt]
+    if {![string is integer -strict $faults] || $faults == 0} break
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $antenna_margin
+    detailed_route -bottom_routing_layer met1 -top_routing_layer $top_signal_layer \
+      -output_drc $reports/eco_drc.rpt -verbose 1
+  }
 }
 
 # ROUNDS
@@ -653,7 +866,7 @@ proc rebalance_clk_gates {} {
 # the slew limit in sign-off (full9).
 set over {}
 set balance_nets {}
-for {set round 0} {$round < $eco_rounds} {incr round} {
+for {set round 0} {!$resume && $round < $eco_rounds} {incr round} {
   set masters {}
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -668,7 +881,7 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     if {[file exists $edits]} {
       source $edits
     }
-    set balance_nets [rebalance_clk_gates]
+    set balance_nets [rebalance_clk_gates $eco_clk_earliest $eco_clk_latest]
     split_long_quiet_lines
     lift_detoured_quiet_nets
     repair_design -slew_margin $slew_margin
@@ -696,69 +909,8 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     repair_timing_holding_test_trees -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
   }
 
-  # PLACEMENT
-  # Standing cells are locked while the new and resized ones are legalized, so that
-  # only those move.
-  set changed {}
-  set standing {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-      lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      lappend standing $inst
-    }
-  }
-  foreach inst $standing {
-    $inst setPlacementStatus LOCKED
-  }
-  set_placement_padding -masters $padded_cells -left $place_padding -right $place_padding
-  detailed_placement
-  foreach inst $standing {
-    $inst setPlacementStatus PLACED
-  }
-  puts "eco: round $round, [llength $changed] cells new or resized"
-
-  # ROUTING
-  # The wires of every net at a new or resized cell are taken up and routed again.
-  set nets {}
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  # Nets that lost a delay cell in the clock balance
-  foreach net $balance_nets {
-    dict set nets [$net getName] $net
-  }
+  legalize_and_route $masters $balance_nets "round $round"
   set balance_nets {}
-  foreach net [dict values $nets] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  protect_quiet_nets
-  # A lifted net keeps its rule on met3 and met4, where protect_quiet_nets would
-  # lower it again by its span.
-  foreach name $quiet_lifted {
-    assign_ndr -ndr [expr {$name in $widened ? "quiet_widest_spacing" : "quiet_wide_spacing"}] -net $name
-    set_net_routing -layers $quiet_layers [get_nets $name]
-  }
-  global_route -end_incremental
-  detailed_route -bottom_routing_layer met1 -top_routing_layer $top_signal_layer \
-    -output_drc $reports/eco_drc.rpt -verbose 1
-
-  # Rerouted long nets can break the antenna rules again.
-  for {set antenna_round 0} {$antenna_round < $antenna_eco_rounds} {incr antenna_round} {
-    set faults [check_antennas -report_file $reports/antenna_eco.rpt]
-    if {![string is integer -strict $faults] || $faults == 0} break
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $antenna_margin
-    detailed_route -bottom_routing_layer met1 -top_routing_layer $top_signal_layer \
-      -output_drc $reports/eco_drc.rpt -verbose 1
-  }
 
   read_corner_parasitics 5_eco_round
   set misses 0
@@ -776,6 +928,214 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     set over [quiet_nets_over after $round $quiet_round_ceiling]
     if {![llength $over]} break
   }
+}
+
+# The rounds' result is kept, with the nets that they lifted and widened, so that the
+# clock passes below can be run again alone.
+set state_file $results/5_eco_rounds_state.tcl
+if {!$resume} {
+  save_stage 5_eco_rounds
+  set state [open $state_file w]
+  puts $state [list set quiet_lifted $quiet_lifted]
+  puts $state [list set widened $widened]
+  close $state
+} elseif {[file exists $state_file]} {
+  source $state_file
+}
+
+# LAST CLOCK PASSES
+# The clock balance ahead of the rounds aims at eco_clk_earliest to eco_clk_latest,
+# and the rounds then move the registers by up to 0.3 ns: in full23 its own arithmetic
+# left clk at 4.06 to 4.40 ns and the final report read 4.04 to 4.73, with the far
+# branches of lane 1's beat-buffer trees latest, behind delay cells that the balance
+# could no longer cut within its aims. Here the routes that the rounds left are
+# extracted as sign-off extracts them, and the balance runs again, pass by pass, each
+# on the routes of the pass before, until a pass finds nothing to do or
+# eco_final_passes have run. The first pass splits a gate tree's buffer whose output slew
+# is over eco_split_slew: in full21 to full23 the trunk of clk_gate_tree_0 drove 14
+# leaves over 1.96 mm of wire and 0.5 pF, and read 0.77 ns at ss.
+proc extract_routes {tag} {
+  global results reports extract_script
+  write_def $results/quiet_check.def
+  set ::env(RC_DEF) $results/quiet_check.def
+  set ::env(RC_SPEF_PREFIX) $results/quiet_check
+  if {[catch {exec $::env(OPENROAD_EXE) -threads $::env(THREADS) -no_init -exit $extract_script \
+    >& $reports/clock_extract_$tag.log} message]} {
+    error "sign-off extraction for the clock passes failed: $message"
+  }
+  foreach {scene end} {func_slow max shift_slow max func_fast min shift_fast min} {
+    read_spef -corner $scene $results/quiet_check_$end.spef
+  }
+}
+
+proc cell_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# A gate tree's buffer over eco_split_slew gets a twin of its own kind beside it, on
+# the same input, which takes the farther of two groups of its loads (two-means on
+# their places, from the two loads furthest apart). Returns the nets that lost loads.
+proc split_slow_gate_nets {} {
+  global block eco_split_slew
+  set dbu [$block getDbUnitsPerMicron]
+  set_mode func
+  set nets {}
+  foreach inst [block_insts {regexp {^clk_gate_tree_\d+_(trunk|far_trunk\d+|repeater\d+|branch\d+)$} [$inst getName]}] {
+    set name [$inst getName]
+    set pin [get_pins $name/X]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $eco_split_slew} continue
+    set out [output_net_of $inst]
+    set loads [lmap iterm [$out getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set iterm
+    }]
+    if {[llength $loads] < 4} {
+      puts [format "clock split: %s reads %.3f ns, %d loads, left" $name $slew [llength $loads]]
+      continue
+    }
+    set points [lmap iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+    }]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set order [lsort -real -indices [lmap point $points {lindex $point $axis}]]
+    set centres [list [lindex $points [lindex $order 0]] [lindex $points [lindex $order end]]]
+    for {set step 0} {$step < 8} {incr step} {
+      set sides [lmap point $points {
+        lassign $point x y
+        set distances [lmap centre $centres {
+          expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}
+        }]
+        expr {[lindex $distances 0] <= [lindex $distances 1] ? 0 : 1}
+      }]
+      set centres [lmap side {0 1} {
+        set members {}
+        foreach point $points s $sides {
+          if {$s == $side} {
+            lappend members $point
+          }
+        }
+        list [expr {[tcl::mathop::+ 0.0 {*}[lmap p $members {lindex $p 0}]] / max(1, [llength $members])}] \
+          [expr {[tcl::mathop::+ 0.0 {*}[lmap p $members {lindex $p 1}]] / max(1, [llength $members])}]
+      }]
+    }
+    lassign [$inst getLocation] x y
+    set x [expr {double($x) / $dbu}]
+    set y [expr {double($y) / $dbu}]
+    set far [lindex [lsort -real -indices [lmap centre $centres {
+      expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}
+    }]] end]
+    set moved {}
+    foreach iterm $loads side $sides {
+      if {$side == $far} {
+        lappend moved $iterm
+      }
+    }
+    if {![llength $moved] || [llength $moved] == [llength $loads]} continue
+    set twin_net [add_clock_cell [[$inst getMaster] getName] ${name}_twin [[$inst findITerm A] getNet] $x $y]
+    set twin [$block findInst ${name}_twin]
+    $twin setDoNotTouch [$inst isDoNotTouch]
+    move_held_loads $moved $twin_net
+    lappend nets $out
+    puts [format "clock split: %s reads %.3f ns, %d of its %d loads to %s" $name $slew \
+      [llength $moved] [llength $loads] ${name}_twin]
+  }
+  return $nets
+}
+
+set eco_divided_latest $eco_final_divided_latest
+for {set pass 0} {$pass < $eco_final_passes} {incr pass} {
+  extract_routes pass$pass
+  set masters [cell_masters]
+  remove_fillers
+  global_route -start_incremental
+  set nets {}
+  if {$pass == 0} {
+    set nets [split_slow_gate_nets]
+  }
+  if {![llength $nets]} {
+    set nets [rebalance_clk_gates $eco_final_clk_earliest $eco_final_clk_latest]
+    if {$::balance_edits == 0 && ![llength $nets]} {
+      global_route -end_incremental
+      puts "eco: clock pass $pass finds nothing to do"
+      break
+    }
+  }
+  legalize_and_route $masters $nets "clock pass $pass"
+}
+
+# A signal net whose route runs more than eco_detour times the straight tree between
+# its pins, and longer than eco_detour_min, is routed again on met3 and met4 in the
+# next round. In the trial of this stage on full23's rounds, a repair buffer's input
+# net ran 1,861 um for 145 um beside lane 1's clock gates and read 1.24 ns of slew at
+# ss, which no resizing mends.
+proc lift_detoured_nets {} {
+  global block eco_detour eco_detour_min quiet_layers
+  set dbu [$block getDbUnitsPerMicron]
+  set lifted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+    # Clock nets and the quiet nets with a rule of their own keep their layers.
+    if {[string match clk* [$net getName]] || [$net getNonDefaultRule] ne "NULL"} continue
+    set length [expr {double([[$net getWire] getLength]) / $dbu}]
+    if {$length <= $eco_detour_min} continue
+    set points {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend points [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found x y
+      if {$found} {
+        lappend points [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      }
+    }
+    if {[llength $points] < 2} continue
+    set shortest [spanning_length $points]
+    if {$length <= $eco_detour * $shortest} continue
+    set_net_routing -layers $quiet_layers [get_nets [$net getName]]
+    odb::dbWire_destroy [$net getWire]
+    incr lifted
+    puts [format "eco: %s routed %.0f um for %.0f um of straight tree, routed again on %s" \
+      [$net getName] $length $shortest $quiet_layers]
+  }
+  puts "eco: $lifted detoured nets routed again"
+}
+
+# LAST ROUNDS
+# The passes move clock pins by tenths of a nanosecond, so setup, hold, slew and
+# capacitance are read again on sign-off's extraction, and repaired where they miss,
+# for up to eco_last_rounds rounds. The repairs leave the clock nets alone.
+for {set round 0} {$round <= $eco_last_rounds} {incr round} {
+  extract_routes last$round
+  set misses 0
+  foreach mode {func shift} {
+    set_mode $mode
+    incr misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  }
+  set_mode func
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  puts [format "eco: last round %d starts with %d slew and capacitance misses over both modes, setup %.3f, hold %.3f ns" \
+    $round $misses $setup $hold]
+  report_clock_windows
+  if {($misses == 0 && $setup >= $eco_setup_margin && $hold >= 0) || $round == $eco_last_rounds} break
+  set masters [cell_masters]
+  remove_fillers
+  global_route -start_incremental
+  lift_detoured_nets
+  repair_design -slew_margin $slew_margin
+  repair_timing_holding_test_trees -setup -setup_margin $eco_setup_margin
+  repair_timing_holding_test_trees -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
+  legalize_and_route $masters {} "last round $round"
 }
 
 # FILL

@@ -109,11 +109,13 @@ set gate_branch_leaves 12          ;# leaves on one trunk or branch buffer
 set gate_branch_span 600.0         ;# um, half perimeter of a branch's leaves at most
 set gate_branch_reach 800.0        ;# um from the trunk to a branch buffer before a repeater
 set gate_branch_buffer sky130_fd_sc_hd__clkbuf_16
-set pad_cells {{sky130_fd_sc_hd__clkdlybuf4s50_2 1.2} {sky130_fd_sc_hd__clkdlybuf4s25_2 0.8} {sky130_fd_sc_hd__clkdlybuf4s18_2 0.6} {sky130_fd_sc_hd__clkbuf_8 0.3}}
+set pad_cells {{sky130_fd_sc_hd__clkdlybuf4s50_2 1.2} {sky130_fd_sc_hd__clkdlybuf4s25_2 0.8} {sky130_fd_sc_hd__clkdlybuf4s18_2 0.6} {sky130_fd_sc_hd__clkbuf_8 0.3} {sky130_fd_sc_hd__clkbuf_4 0.2} {sky130_fd_sc_hd__clkbuf_2 0.15}}
 set balance_tolerance 0.15
 set balance_target_clk 3.85        ;# ns, placement estimate, latest window centre of a clk tap
 set balance_target_divided 4.20    ;# ns, the same for the clk_h and clk_q taps
 set balance_rounds 12
+set branch_tolerance 0.08          ;# ns, branches of one gate tree at the placement estimate
+set branch_pad_cells {{sky130_fd_sc_hd__clkdlybuf4s18_2 0.39} {sky130_fd_sc_hd__clkbuf_8 0.21}}  ;# ns at ss, median of each kind at the tree stage's placement estimate
 set forward_buffer sky130_fd_sc_hd__clkbuf_8
 set forward_inverter sky130_fd_sc_hd__clkinv_8
 set clock_skew_max 0.6
@@ -163,6 +165,6 @@ set eco_setup_margin 0.02          ;# sign-off's own extraction reads a few ps a
 set eco_delay_cell sky130_fd_sc_hd__dlygate4sd1_1
 set antenna_eco_rounds 3
 set eco_rounds 6
-set eco_clk_latest 4.40            ;# ns at ss on sign-off's extraction, latest clk register of a gate
+set eco_clk_latest 4.40            ;# ns at ss on sign-off's extraction, latest clk register of a gate, before the timing rounds
 set eco_clk_earliest 4.05          ;# ns, the same for the earliest
 set eco_clk_step 0.08              ;# ns a step of the clock balance may pass its aim by
