@@ -20,15 +20,22 @@ set eco_final_clk_earliest 4.05    ;# ns, the same for the earliest
 set eco_final_divided_latest 4.55  ;# ns at ss, latest register of a clk_h or clk_q tap
 set eco_final_passes 5             ;# balance passes after the rounds, each measured on new routes
 set eco_last_rounds 2              ;# repair rounds after the clock passes, on sign-off's extraction
+set eco_finish_tries 2             ;# runs of the last rounds again where the finished layout misses
 set eco_detour 4.0                 ;# routed over straight length above which a net is routed again in the last rounds
 set eco_detour_min 600.0           ;# um, the same nets' least routed length
 set eco_split_slew 0.60            ;# ns at ss, a gate tree's buffer output above which its loads are split
 
 set ::clock_tree_built 1
 # A run may resume after the timing rounds (ECO_RESUME=rounds) from the database that
-# they saved, to repeat the last clock passes alone.
-set resume [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME) eq "rounds"}]
-load_stage [expr {$resume ? "5_eco_rounds" : "4_3_fill"}] all
+# they saved, to repeat the clock passes and what follows them, or from the finished
+# layout (ECO_RESUME=last), to repeat its last rounds as the stage does when its final
+# report misses (FINISH below).
+set resume_from [expr {[info exists ::env(ECO_RESUME)] ? $::env(ECO_RESUME) : ""}]
+if {$resume_from ni {"" rounds last}} {
+  error "eco: ECO_RESUME is rounds or last, not $resume_from"
+}
+set resume [expr {$resume_from ne ""}]
+load_stage [dict get {"" 4_3_fill rounds 5_eco_rounds last 5_eco} $resume_from] all
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
@@ -392,6 +399,10 @@ proc skew_failing_registers {} {
   dict for {leaf pins} $by_leaf {
     set pins [lsort -unique $pins]
     lassign [[[lindex $pins 0] getInst] getLocation] x y
+    # A later call finds the names of the earlier calls' buffers taken.
+    while {[$block findInst clk_skew_$index] ne "NULL"} {
+      incr index
+    }
     set net [add_clock_cell $skew_buffer clk_skew_$index [$block findNet $leaf] \
       [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     move_loads $pins $net
@@ -1052,7 +1063,7 @@ proc split_slow_gate_nets {} {
 }
 
 set eco_divided_latest $eco_final_divided_latest
-for {set pass 0} {$pass < $eco_final_passes} {incr pass} {
+for {set pass 0} {$resume_from ne "last" && $pass < $eco_final_passes} {incr pass} {
   extract_routes pass$pass
   set masters [cell_masters]
   remove_fillers
@@ -1114,37 +1125,41 @@ proc lift_detoured_nets {} {
 # The passes move clock pins by tenths of a nanosecond, so setup, hold, slew and
 # capacitance are read again on sign-off's extraction, and repaired where they miss,
 # for up to eco_last_rounds rounds. The repairs leave the clock nets alone.
-for {set round 0} {$round <= $eco_last_rounds} {incr round} {
-  extract_routes last$round
-  set misses 0
-  foreach mode {func shift} {
-    set_mode $mode
-    incr misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+proc run_last_rounds {tag} {
+  global eco_last_rounds eco_setup_margin slew_margin eco_hold_margin hold_repair_options
+  for {set round 0} {$round <= $eco_last_rounds} {incr round} {
+    extract_routes $tag$round
+    set misses 0
+    foreach mode {func shift} {
+      set_mode $mode
+      incr misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    }
+    set_mode func
+    set setup [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+    puts [format "eco: %s round %d starts with %d slew and capacitance misses over both modes, setup %.3f, hold %.3f ns" \
+      $tag $round $misses $setup $hold]
+    report_clock_windows
+    if {($misses == 0 && $setup >= $eco_setup_margin && $hold >= 0) || $round == $eco_last_rounds} break
+    set masters [cell_masters]
+    remove_fillers
+    global_route -start_incremental
+    lift_detoured_nets
+    # A register that misses setup by a few hundredths after the passes, with room on
+    # the paths out of it, moves behind a skew buffer (full24: -0.024 ns on a lane 1
+    # byte-shifter register, which the setup repair could not mend).
+    if {$setup < 0} {
+      skew_failing_registers
+    }
+    repair_design -slew_margin $slew_margin
+    repair_timing_holding_test_trees -setup -setup_margin $eco_setup_margin
+    repair_timing_holding_test_trees -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
+    legalize_and_route $masters {} "$tag round $round"
   }
-  set_mode func
-  set setup [sta::worst_slack -max]
-  set hold [sta::worst_slack -min]
-  puts [format "eco: last round %d starts with %d slew and capacitance misses over both modes, setup %.3f, hold %.3f ns" \
-    $round $misses $setup $hold]
-  report_clock_windows
-  if {($misses == 0 && $setup >= $eco_setup_margin && $hold >= 0) || $round == $eco_last_rounds} break
-  set masters [cell_masters]
-  remove_fillers
-  global_route -start_incremental
-  lift_detoured_nets
-  repair_design -slew_margin $slew_margin
-  repair_timing_holding_test_trees -setup -setup_margin $eco_setup_margin
-  repair_timing_holding_test_trees -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
-  legalize_and_route $masters {} "last round $round"
 }
-
-# FILL
-# Fill cells may abut the padded cells, so the padding is taken off before the fill
-# and the final placement check.
-set_placement_padding -masters $padded_cells -left 0 -right 0
-filler_placement $fill_cells
-global_connect
-check_placement
+if {$resume_from ne "last"} {
+  run_last_rounds last
+}
 
 # METAL HOLES
 # The router does not check the metals' minimum enclosed area (rules m1.7 to m4.7). A
@@ -1214,40 +1229,75 @@ proc fill_metal_holes {rows} {
   }
 }
 
-set holes [find_metal_holes metal_holes]
-puts "metal holes: [llength $holes] under the minimum area"
-if {[llength $holes]} {
-  fill_metal_holes $holes
-  set left [find_metal_holes metal_holes_filled]
-  if {[llength $left]} {
-    error "metal holes: [llength $left] left after the fill: $left"
+# FINISH
+# Fill, metal holes, the saved layout and its final reports on sign-off's extraction.
+# Where the final report still misses (slew, capacitance, setup or hold), the last
+# rounds run again on the finished layout, up to eco_finish_tries times: in full24 the
+# second last round's repairs left a repair buffer at 1.02 ns of slew and -0.20 ns of
+# setup, with no round after it.
+proc finish_layout {} {
+  global block padded_cells fill_cells results reports extract_script
+  # FILL
+  # Fill cells may abut the padded cells, so the padding is taken off before the fill
+  # and the final placement check. A finished layout that runs again has its fill.
+  remove_fillers
+  set_placement_padding -masters $padded_cells -left 0 -right 0
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+
+  set holes [find_metal_holes metal_holes]
+  puts "metal holes: [llength $holes] under the minimum area"
+  if {[llength $holes]} {
+    fill_metal_holes $holes
+    set left [find_metal_holes metal_holes_filled]
+    if {[llength $left]} {
+      error "metal holes: [llength $left] left after the fill: $left"
+    }
   }
+
+  # The database and DEF are written ahead of the extraction, which drops the router's
+  # patches.
+  save_stage 5_eco
+
+  # REPORTS
+  # The final SPEFs come from sign-off's extraction, which the own timing checks read,
+  # one corner a session. On full8's layout this session's extraction put clk's latest
+  # arrival 0.13 ns before sign-off's.
+  set ::env(RC_DEF) $results/5_eco.def
+  set ::env(RC_SPEF_PREFIX) $results/5_eco
+  if {[catch {exec $::env(OPENROAD_EXE) -threads $::env(THREADS) -no_init -exit $extract_script \
+    >& $reports/final_extract.log} message]} {
+    error "sign-off extraction of the final routes failed: $message"
+  }
+  foreach end {max min} {
+    write_spef_rules $results/5_eco_$end.spef \
+      $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$end.calibre
+  }
+  foreach {scene end} {func_slow max shift_slow max func_fast min shift_fast min} {
+    read_spef -corner $scene $results/5_eco_$end.spef
+  }
+  report_reset_trees
+  report_tns
+  report_wns
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_design_area
+  set misses 0
+  foreach mode {func shift} {
+    set_mode $mode
+    incr misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  }
+  set_mode func
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  puts [format "eco: the finished layout has %d slew and capacitance misses over both modes, setup %.3f, hold %.3f ns" \
+    $misses $setup $hold]
+  return [expr {$misses == 0 && $setup >= 0 && $hold >= 0}]
 }
 
-# The database and DEF are written ahead of the extraction, which drops the router's
-# patches.
-save_stage 5_eco
-
-# REPORTS
-# The final SPEFs come from sign-off's extraction, which the own timing checks read,
-# one corner a session. On full8's layout this session's extraction put clk's latest
-# arrival 0.13 ns before sign-off's.
-set ::env(RC_DEF) $results/5_eco.def
-set ::env(RC_SPEF_PREFIX) $results/5_eco
-if {[catch {exec $::env(OPENROAD_EXE) -threads $::env(THREADS) -no_init -exit $extract_script \
-  >& $reports/final_extract.log} message]} {
-  error "sign-off extraction of the final routes failed: $message"
+set clean [expr {$resume_from eq "last" ? 0 : [finish_layout]}]
+for {set try 1} {!$clean && $try <= $eco_finish_tries} {incr try} {
+  run_last_rounds again$try
+  set clean [finish_layout]
 }
-foreach end {max min} {
-  write_spef_rules $results/5_eco_$end.spef \
-    $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$end.calibre
-}
-foreach {scene end} {func_slow max shift_slow max func_fast min shift_fast min} {
-  read_spef -corner $scene $results/5_eco_$end.spef
-}
-report_reset_trees
-report_tns
-report_wns
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area
