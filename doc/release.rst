@@ -17,13 +17,12 @@ hole map, late packets of completed or older blocks that bound new frames,
 extended headers of 16 to 19 bytes, the reason of a wrong ID with the bad
 flag, and a read-ahead at the cleared PT_BASE after ``mac_rst_n``
 (``runs/repair_01_frames_and_reads.rst``). It is not released. Its latest
-layout, full20 (``make signoff`` of ddbfc97 with the ECO of 37889a6), passed
-28 of the sign-off command's checks, slack, slew, clocks, rtl, DRC, LVS,
-routing, crossings, equivalence, gate-level simulation and mutants among
-them, and meets the power goal (238.26 mW), but gave SIGNOFF FAIL on the
-cell-area goal (1.5477e6 um2 against 1.54e6). The own clock report (clk
-insertion and skew) and crossing report (296 clk to clk_h pairs) fail at ss,
-and the coupling report at both corners. No release run was made.
+layout, full24 (the flow of d79e179; ``runs/closure_12_last_clock_passes.rst``
+says how it was made), gave SIGNOFF FAIL in its sign-off run (27 checks passed): slack failed
+by 0.0255 ns on one port path, the cell-area goal is open (1.5632e6 um2), and the own clock report (clk insertion 4.514
+ns against 4.5) and crossing report (40 clk_h to clk pairs, worst 0.608 ns)
+fail at ss, and the coupling report (four ``scan_en`` nets) at both corners. The layout before it,
+full20, failed only the cell-area goal in sign-off. No release run was made.
 
 The RTL changed for 1.2, so its freeze commit is the latest that changes it
 (35c7a0c, the repairs), and 1.1 is still rebuilt from a checkout of 6edae7d with its own

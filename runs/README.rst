@@ -5,7 +5,7 @@ These notes record the runs of the layout flow that decided something: what was 
 what the reports said, and what changed because of it. The flow itself is described
 by the Makefile, ``tools/pnr.mk`` and ``flow/``. Pictures of the latest run on the
 synthesized netlist are ``placed.png`` (cell density after detailed placement) and
-``routed.png`` (the clock wiring), both drawn from full20 by ``flow/picture.tcl``.
+``routed.png`` (the clock wiring), both drawn from full24 by ``flow/picture.tcl``.
 
 Records
 -------
@@ -76,6 +76,9 @@ Records
   clk's insertion and skew, the trials of a new tree structure and ECO
   balance on full20's placement (full21), and why they were not kept. The
   trials' flow is ``closure_11_full21.patch``, applied to b06e113.
+* ``closure_12_last_clock_passes.rst``: the clock passes and repair rounds
+  after the ECO's timing rounds, the faults found in them, how full24 was
+  made, its own reports and its sign-off.
 
 Summary
 -------
@@ -376,6 +379,15 @@ tracks. DRC counts the router's violations. Area is the design area that the flo
      - 84
      - 0 (router, before the ECO)
      - 4,486,711
+   * - full24, ``make eco`` of 1fcc62f's layout stages and rounds, its last ECO steps run again alone with d79e179 (``closure_12``)
+     - synthesized, 77,103 cells, two lanes, 447 clock gates
+     - whole sign-off (SIGNOFF FAIL, slack -0.0255 ns; cell-area goal open)
+     - -0.01 (ECO)
+     - -0.01 (ECO)
+     - +0.08 (ECO)
+     - 84
+     - 0 (router)
+     - 4,490,476
 
 The hold figure of the first two rows is the estimate after detailed routing, before
 the ECO stage existed in its present form. The throw-away netlist had four lanes and
