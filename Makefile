@@ -6,6 +6,9 @@ PNR_DIR := $(BUILD)/pnr
 PNR_LOGS := $(PNR_DIR)/logs
 PNR_REPORTS := $(PNR_DIR)/reports
 PNR_STAMPS := $(PNR_DIR)/stamps
+# The final layout, after the last rounds on sign-off's port budgets
+FINAL_DIR := $(PNR_DIR)/close
+FINAL_DEF := $(FINAL_DIR)/5_eco.def
 VIEWS_DIR := $(BUILD)/views
 HANDOFF_DIR := $(BUILD)/handoff
 PICTURES := runs
@@ -79,10 +82,16 @@ $(PNR_STAMPS)/eco.sha: $(PNR_DIR)/4_3_fill.def FORCE | $(PNR_STAMPS)
 	$(call stamp,$@,$< $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_COMMON) flow/eco.tcl flow/extract_rc.tcl scripts/coupling_report.py scripts/metal_holes.py \
 	  $(wildcard flow/eco_edits.tcl),$(STAMP_WORDS))
 
-$(PNR_STAMPS)/views.sha: $(PNR_DIR)/5_eco.def FORCE | $(PNR_STAMPS)
+# The last rounds on sign-off's port budgets take the ECO's finished layout into a folder
+# of their own; that layout is the final one.
+$(PNR_STAMPS)/close.sha: $(PNR_DIR)/5_eco.def FORCE | $(PNR_STAMPS)
+	$(call stamp,$@,$< $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_COMMON) flow/eco.tcl flow/eco_close.tcl flow/extract_rc.tcl \
+	  scripts/coupling_report.py scripts/metal_holes.py,$(STAMP_WORDS))
+
+$(PNR_STAMPS)/views.sha: $(FINAL_DEF) FORCE | $(PNR_STAMPS)
 	$(call stamp,$@,$< $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_COMMON) flow/views.tcl,$(STAMP_WORDS))
 
-$(PNR_STAMPS)/gds.sha: $(PNR_DIR)/5_eco.def FORCE | $(PNR_STAMPS)
+$(PNR_STAMPS)/gds.sha: $(FINAL_DEF) FORCE | $(PNR_STAMPS)
 	$(call stamp,$@,$< scripts/def_to_gds.py,)
 
 # FLOORPLAN CHECK
@@ -115,7 +124,7 @@ SIGNOFF_DIR := $(BUILD)/signoff
 # was killed for memory beside DRC at three jobs on a 47 GB machine (full15). Two
 # jobs leave room for it and one other check.
 SIGNOFF_JOBS ?= 2
-ROUTE_LOG := $(PNR_LOGS)/eco.log
+ROUTE_LOG := $(PNR_LOGS)/eco_close.log
 
 .PHONY: function-check bench-directed early-check route-check route-check-fails ci ci-steps signoff model
 

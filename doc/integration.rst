@@ -28,7 +28,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes every view into ``build/handoff/`` from the final
-routed database (``build/pnr/5_eco.odb``). Make brings the layout up to date
+routed database (``build/pnr/close/5_eco.odb``, after the last rounds on
+sign-off's port budgets). Make brings the layout up to date
 first, so a change to the sources reruns the stages it touches before any view
 is written.
 
@@ -38,7 +39,7 @@ is written.
    * - File
      - Contents
    * - ``oswego_zcp.odb``
-     - routed database of the ECO stage
+     - routed database of the final stage (last rounds on sign-off's port budgets)
    * - ``oswego_zcp.gds``
      - layout with the kit's cells and SRAMs merged in, pins on datatypes 16 and 20
    * - ``oswego_zcp.lef``

@@ -12,7 +12,7 @@ foreach lef $macro_lefs {
 foreach lib $slow_libs {
   read_liberty $lib
 }
-read_db $results/5_eco.odb
+read_db $::env(FINAL_ODB)
 read_spef $views/$design.spef
 
 # CONSTRAINTS

@@ -15,7 +15,7 @@ define_corners $corner
 foreach lib $libraries {
   read_liberty -corner $corner $lib
 }
-read_db $results/5_eco.odb
+read_db $::env(FINAL_ODB)
 
 # CONSTRAINTS
 # The port drivers stay out of the timing models, or each arc would count the clock
