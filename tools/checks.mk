@@ -4,6 +4,7 @@
 # reader drops every net whose name holds a '/', so the scripts stop there on a routed one.
 BUILD ?= build
 PNR_DIR ?= $(BUILD)/pnr
+FINAL_DIR ?= $(PNR_DIR)/close
 PNR_REPORTS ?= $(PNR_DIR)/reports
 PYTHON ?= python3
 KIT ?= $(PDK_ROOT)/sky130A/libs.ref
@@ -19,10 +20,10 @@ CHECK_SDC ?= constraints/func.sdc
 CHECK_SETTINGS ?= flow/settings.tcl
 CHECK_TIGHT := tests/cases/clock_limits_tight.tcl
 
-# The latest stage with a layout, unless CHECK_LAYOUT names one (a DEF, or a netlist with
-# its SPEFs).
+# The latest stage with a layout, the final one first, unless CHECK_LAYOUT names one (a
+# DEF, or a netlist with its SPEFs).
 CHECK_STAGES := 5_eco 4_3_fill 3_2_clock_repair 3_1_clock_tree 2_3_detail_place
-CHECK_LAYOUT ?= $(firstword $(wildcard $(CHECK_STAGES:%=$(PNR_DIR)/%.def)))
+CHECK_LAYOUT ?= $(firstword $(wildcard $(FINAL_DIR)/5_eco.def $(CHECK_STAGES:%=$(PNR_DIR)/%.def)))
 
 # PARASITICS BY CORNER
 # Each corner is timed in a session of its own, with the SPEF that the kit's rules for its
@@ -247,9 +248,9 @@ forwarded-clocks: $(HANDOFF_DIR)/MANIFEST
 # sign-off extraction, and the ECO's SPEFs serve otherwise.
 .PHONY: coupling-report coupling-report-fails
 COUPLING_CEILING := 0.33
-COUPLING_LAYOUT ?= $(PNR_DIR)/5_eco.def
-COUPLING_SPEF_ss_100C_1v60 ?= $(PNR_DIR)/5_eco_max.spef
-COUPLING_SPEF_ff_n40C_1v95 ?= $(PNR_DIR)/5_eco_min.spef
+COUPLING_LAYOUT ?= $(FINAL_DIR)/5_eco.def
+COUPLING_SPEF_ss_100C_1v60 ?= $(FINAL_DIR)/5_eco_max.spef
+COUPLING_SPEF_ff_n40C_1v95 ?= $(FINAL_DIR)/5_eco_min.spef
 
 # $(1) corner, $(2) SPEF, $(3) ceiling, $(4) report folder, $(5) work folder, $(6) more options
 define coupling_check

@@ -22,7 +22,7 @@ HOLD_REPAIR_OPTIONS ?= -hold_missed_only
 LAYOUT_ENV = CTS_TOOL_OPTIONS="$(CTS_TOOL_OPTIONS)" HOLD_REPAIR_OPTIONS="$(HOLD_REPAIR_OPTIONS)" RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR_REPORTS) THREADS=$(THREADS) \
   CELL_LEF=$(CELL_LEF) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
   MACRO_LEFS="$(MACRO_LEFS)" MACRO_LIBS="$(MACRO_LIBS)" \
-  FLOORPLAN_PLAN=$(PNR_DIR)/floorplan_plan.tcl SCAN_CHAINS=$(PNR_DIR)/scan_chains.tcl \
+  FINAL_ODB=$(FINAL_DIR)/5_eco.odb FLOORPLAN_PLAN=$(PNR_DIR)/floorplan_plan.tcl SCAN_CHAINS=$(PNR_DIR)/scan_chains.tcl \
   VIEWS_DIR=$(VIEWS_DIR) OPENROAD_EXE=$(OPENROAD) KLAYOUT_EXE=$(KLAYOUT)
 
 # One step: the script's log goes to logs/, its wall time to logs/times.txt. A second
@@ -82,7 +82,11 @@ $(PNR_DIR)/4_3_fill.def: $(PNR_STAMPS)/route.sha | $(PNR_LOGS) $(PNR_REPORTS)
 $(PNR_DIR)/5_eco.def: $(PNR_STAMPS)/eco.sha | $(PNR_LOGS) $(PNR_REPORTS)
 	$(call layout_step,eco)
 
-$(PNR_DIR)/final.def: $(PNR_DIR)/5_eco.def
+# LAST ROUNDS ON SIGN-OFF'S PORT BUDGETS
+$(FINAL_DEF): $(PNR_STAMPS)/close.sha | $(PNR_LOGS) $(PNR_REPORTS)
+	$(call layout_step,eco_close)
+
+$(PNR_DIR)/final.def: $(FINAL_DEF)
 	cp $< $@
 
 # VIEWS
@@ -96,7 +100,7 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(PNR_STAMPS)/views.sha | $(PNR_LOGS) $(VIEWS_DIR)
 # KLayout takes relative LEF paths from the DEF's folder, so every path is absolute.
 $(PNR_DIR)/6_final.gds: $(PNR_STAMPS)/gds.sha
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r scripts/def_to_gds.py \
-	  -rd def_path=$(abspath $(PNR_DIR)/5_eco.def) -rd out=$(abspath $@) \
+	  -rd def_path=$(abspath $(FINAL_DEF)) -rd out=$(abspath $@) \
 	  -rd tech_lef=$(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
 	  -rd lefs="$(abspath $(KIT_CELL_LEF) $(MACRO_LEFS))" \
 	  -rd gds="$(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(foreach m,$(SRAMS),$(KIT)/sky130_sram_macros/gds/$(m).gds)" \
@@ -136,7 +140,7 @@ HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF_DIR)
 # layout's last change, and made again otherwise.
 define handoff_report
 for report in $(foreach corner,$(CHECK_CORNERS),$(CHECK_REPORTS)/$(1)_$(corner).txt); do \
-    if [ ! $$report -nt $(PNR_DIR)/5_eco.def ] || ! grep -q '^$(2): PASS' $$report; then \
+    if [ ! $$report -nt $(FINAL_DEF) ] || ! grep -q '^$(2): PASS' $$report; then \
       $(MAKE) --no-print-directory $(subst _,-,$(1)) || exit 1; break; fi; \
   done; \
   cp $(foreach corner,$(CHECK_CORNERS),$(CHECK_REPORTS)/$(1)_$(corner).txt) $(HANDOFF_DIR)/
@@ -150,10 +154,10 @@ $(2) $(HANDOFF_ENV) $(LAYPNR) -exit flow/handoff_check.tcl > $(PNR_LOGS)/handoff
     echo "handoff check: $(1) failed, log in $(PNR_LOGS)/handoff_check_$(1).log"; exit 1; fi
 endef
 
-$(HANDOFF_DIR)/MANIFEST: $(PNR_DIR)/5_eco.def $(PNR_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN).lef $(FUNC_SDC) $(SHIFT_SDC) \
+$(HANDOFF_DIR)/MANIFEST: $(FINAL_DEF) $(PNR_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN).lef $(FUNC_SDC) $(SHIFT_SDC) \
   flow/handoff_sdc.tcl flow/handoff_check.tcl scripts/handoff_manifest.py | $(PNR_LOGS) $(HANDOFF_DIR)
 	rm -f $(HANDOFF_DIR)/*
-	cp $(PNR_DIR)/5_eco.odb $(HANDOFF_DIR)/$(DESIGN).odb
+	cp $(FINAL_DIR)/5_eco.odb $(HANDOFF_DIR)/$(DESIGN).odb
 	cp $(PNR_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
 	cp $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(HANDOFF_DIR)/
 	cp $(VIEWS_DIR)/$(DESIGN)_slow.lib $(HANDOFF_DIR)/$(DESIGN)_ss_100C_1v60.lib
@@ -169,8 +173,8 @@ $(HANDOFF_DIR)/MANIFEST: $(PNR_DIR)/5_eco.def $(PNR_DIR)/final.gds $(VIEWS_DIR)/
 	@$(call handoff_check,fast,HANDOFF_LIB=$(HANDOFF_DIR)/$(DESIGN)_ff_n40C_1v95.lib)
 	@$(call handoff_check,func,HANDOFF_SDC=$(HANDOFF_DIR)/$(DESIGN)_func.sdc)
 	@$(call handoff_check,shift,HANDOFF_SDC=$(HANDOFF_DIR)/$(DESIGN)_shift.sdc)
-	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF_DIR) --design $(DESIGN) --database $(PNR_DIR)/5_eco.odb \
-	  --stage eco --stamp $(PNR_STAMPS)/eco.sha > $@.new
+	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF_DIR) --design $(DESIGN) --database $(FINAL_DIR)/5_eco.odb \
+	  --stage eco_close --stamp $(PNR_STAMPS)/close.sha > $@.new
 	mv $@.new $@
 	@cat $@
 
