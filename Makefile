@@ -82,9 +82,12 @@ $(PNR_STAMPS)/eco.sha: $(PNR_DIR)/4_3_fill.def FORCE | $(PNR_STAMPS)
 	$(call stamp,$@,$< $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_COMMON) flow/eco.tcl flow/extract_rc.tcl scripts/coupling_report.py scripts/metal_holes.py \
 	  $(wildcard flow/eco_edits.tcl),$(STAMP_WORDS))
 
-# The last rounds on sign-off's port budgets take the ECO's finished layout into a folder
-# of their own; that layout is the final one.
-$(PNR_STAMPS)/close.sha: $(PNR_DIR)/5_eco.def FORCE | $(PNR_STAMPS)
+# Skew buffers for the crossing registers on the ECO's finished layout, then the last
+# rounds on sign-off's port budgets in a folder of their own; that layout is the final one.
+$(PNR_STAMPS)/cross.sha: $(PNR_DIR)/5_eco.def FORCE | $(PNR_STAMPS)
+	$(call stamp,$@,$< $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_COMMON) flow/eco_cross.tcl,$(STAMP_WORDS))
+
+$(PNR_STAMPS)/close.sha: $(PNR_DIR)/5_eco_cross.def FORCE | $(PNR_STAMPS)
 	$(call stamp,$@,$< $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_COMMON) flow/eco.tcl flow/eco_close.tcl flow/extract_rc.tcl \
 	  scripts/coupling_report.py scripts/metal_holes.py,$(STAMP_WORDS))
 

@@ -12,8 +12,9 @@
 # fast corner's, it read -0.030 ns. The last rounds then moved that register behind a
 # skew buffer, and the path met.
 #
-# This stage takes the ECO's finished layout into a folder of its own (close/) and
-# runs the ECO's last rounds and its finish on it (flow/eco.tcl with ECO_RESUME=last),
+# This stage takes the ECO's finished layout, with the crossing registers' skew
+# buffers of flow/eco_cross.tcl, into a folder of its own (close/) and runs the
+# ECO's last rounds and its finish on it (flow/eco.tcl with ECO_RESUME=last),
 # with the clk port budgets counted, after every extraction that the session reads,
 # as sign-off counts them: setup from the register nearest the slow corner's mean,
 # hold from the one nearest the fast corner's, in each mode.
@@ -22,11 +23,11 @@ set eco_results $::env(RESULTS_DIR)
 set close_results [file join $eco_results close]
 set close_reports [file join $::env(REPORTS_DIR) close]
 file mkdir $close_results $close_reports
-foreach name {5_eco.odb 5_eco_rounds_state.tcl} {
+foreach {name copy} {5_eco_cross.odb 5_eco.odb 5_eco_rounds_state.tcl 5_eco_rounds_state.tcl} {
   if {![file exists $eco_results/$name]} {
     error "eco close: $eco_results/$name is missing"
   }
-  file copy -force $eco_results/$name $close_results/$name
+  file copy -force $eco_results/$name $close_results/$copy
 }
 set ::env(RESULTS_DIR) $close_results
 set ::env(REPORTS_DIR) $close_reports
