@@ -82,7 +82,10 @@ $(PNR_DIR)/4_3_fill.def: $(PNR_STAMPS)/route.sha | $(PNR_LOGS) $(PNR_REPORTS)
 $(PNR_DIR)/5_eco.def: $(PNR_STAMPS)/eco.sha | $(PNR_LOGS) $(PNR_REPORTS)
 	$(call layout_step,eco)
 
-# LAST ROUNDS ON SIGN-OFF'S PORT BUDGETS
+# CROSSING REGISTERS, LAST ROUNDS ON SIGN-OFF'S PORT BUDGETS
+$(PNR_DIR)/5_eco_cross.def: $(PNR_STAMPS)/cross.sha | $(PNR_LOGS) $(PNR_REPORTS)
+	$(call layout_step,eco_cross)
+
 $(FINAL_DEF): $(PNR_STAMPS)/close.sha | $(PNR_LOGS) $(PNR_REPORTS)
 	$(call layout_step,eco_close)
 
