@@ -136,7 +136,7 @@ README list it.
    * - G1
      - high
      - clk leaves at 3.74 to 4.01 ns at placement plus 0.43 to 0.55 ns from routing reach 4.17 to 4.56 ns against the 4.5 ns insertion limit.
-     - Open. The gates hang beside the units' own gates and never behind them. One gate per beat buffer entry gave clk 4.809 ns at ss; a gate per quarter entry gave 4.756 ns with 0.824 ns of skew on full16b. With the gates on a tap star and flat trees below them, full17 gives 4.605 ns with 0.730 ns of skew. full18 adds a balance on the routes in the ECO, which brings clk_h within its limits (4.212 to 4.675 ns), but clk reads 3.893 to 4.667 ns with 0.774 ns of skew: the ingress entries' branched gate trees are the latest, with no delay cell ahead of their gates to take out (``runs/recovery_05_routed_balance.rst``). full20, on the repaired RTL, reads 3.678 to 4.907 ns with 1.228 ns of skew, latest on lane 1's beat buffer quarter entries behind branched trees (``runs/repair_01_frames_and_reads.rst``). Trials on full20's placement with a trunk buffer and repeater for each far branch, branch balance and a lift of late gates in the ECO met the skew (4.073 to 4.634 ns) but not the insertion, and lost setup; not kept (``runs/closure_11_branched_trees.rst``). full24 keeps that structure and balances the clocks again after the ECO's timing rounds, pass by pass on sign-off's extraction: clk reads 3.956 to 4.514 ns with 0.558 ns of skew at ss, the skew met and the insertion 0.014 ns over, latest on far branches of lane 1's beat-buffer gates (``runs/closure_12_last_clock_passes.rst``).
+     - Met by ``make clock-report`` on full25 and full26; 1.2 is not signed off. The gates hang beside the units' own gates and never behind them. One gate per beat buffer entry gave clk 4.809 ns at ss; a gate per quarter entry gave 4.756 ns with 0.824 ns of skew on full16b. With the gates on a tap star and flat trees below them, full17 gives 4.605 ns with 0.730 ns of skew. full18 adds a balance on the routes in the ECO, which brings clk_h within its limits (4.212 to 4.675 ns), but clk reads 3.893 to 4.667 ns with 0.774 ns of skew: the ingress entries' branched gate trees are the latest, with no delay cell ahead of their gates to take out (``runs/recovery_05_routed_balance.rst``). full20, on the repaired RTL, reads 3.678 to 4.907 ns with 1.228 ns of skew, latest on lane 1's beat buffer quarter entries behind branched trees (``runs/repair_01_frames_and_reads.rst``). Trials on full20's placement with a trunk buffer and repeater for each far branch, branch balance and a lift of late gates in the ECO met the skew (4.073 to 4.634 ns) but not the insertion, and lost setup; not kept (``runs/closure_11_branched_trees.rst``). full24 keeps that structure and balances the clocks again after the ECO's timing rounds, pass by pass on sign-off's extraction: clk reads 3.956 to 4.514 ns with 0.558 ns of skew at ss, the skew met and the insertion 0.014 ns over, latest on far branches of lane 1's beat-buffer gates (``runs/closure_12_last_clock_passes.rst``). full25, the flow's fresh run, reads 3.951 to 4.491 ns with 0.540 ns of skew at ss, and full26, which adds skew buffers for five crossing registers, 3.950 to 4.492 ns with 0.541 ns; both meet the insertion and skew limits in the own clock report at both corners (``runs/closure_13_port_budgets.rst``).
      - ``make clock-report`` at ss with max RC and ff with min RC (``runs/recovery_02_gating.rst``)
    * - G2
      - high

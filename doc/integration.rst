@@ -17,11 +17,11 @@ off by its release run. Its forwarded-clock latencies, GDS, drop and power
 are given below and marked full15; the other figures, where 1.1 was not
 measured again in the same way, are those of full7.
 
-Release 1.2, not yet signed off, draws 239.69 mW at the workload on its latest
-layout (full24, sign-off's power check), against 354.4 mW for 1.1, or
-479.4 mW for two copies against 708.9 mW. That is 133 mA on each rail at
-1.8 V, and sign-off's static analysis put the drop at 0.65% on VDD and 0.62%
-on VSS with ideal supplies on the met5 pins. Until 1.2 is signed off, the
+Release 1.2, not yet signed off, draws 239.68 mW at the workload on full25
+(sign-off's power check), against 354.4 mW for 1.1, or 479.4 mW for two
+copies against 708.9 mW. That is 133 mA on each rail at 1.8 V, and sign-off's
+static analysis put the drop at 0.651% on the worse rail with ideal supplies
+on the met5 pins. Until 1.2 is signed off, the
 figures below and the hand-off views are those of release 1.1.
 
 Hand-off views

@@ -17,12 +17,16 @@ hole map, late packets of completed or older blocks that bound new frames,
 extended headers of 16 to 19 bytes, the reason of a wrong ID with the bad
 flag, and a read-ahead at the cleared PT_BASE after ``mac_rst_n``
 (``runs/repair_01_frames_and_reads.rst``). It is not released. Its latest
-layout, full24 (the flow of d79e179; ``runs/closure_12_last_clock_passes.rst``
-says how it was made), gave SIGNOFF FAIL in its sign-off run (27 checks passed): slack failed
-by 0.0255 ns on one port path, the cell-area goal is open (1.5632e6 um2), and the own clock report (clk insertion 4.514
-ns against 4.5) and crossing report (40 clk_h to clk pairs, worst 0.608 ns)
-fail at ss, and the coupling report (four ``scan_en`` nets) at both corners. The layout before it,
-full20, failed only the cell-area goal in sign-off. No release run was made.
+layout, full26 (the flow of a52df8a; ``runs/closure_13_port_budgets.rst``),
+meets every clock target in the own reports at both corners, with four
+``scan_en`` nets over the coupling ceiling and -0.010 ns of setup in its final
+report. The whole sign-off ran on full25, the same flow without the crossing
+registers' stage: SIGNOFF FAIL, with 26 checks passed, the routing check's
+router killed for memory while other runs shared the machine, and slack
+(-0.0104 ns) and the cell-area goal (1.5627e6 um2) open on their pending rows.
+On full26, sign-off's routing, antenna, clocks, electrical and crossings checks
+pass and slack stays open (-0.0089 ns); its other checks were not run there.
+No release run was made.
 
 The RTL changed for 1.2, so its freeze commit is the latest that changes it
 (35c7a0c, the repairs), and 1.1 is still rebuilt from a checkout of 6edae7d with its own

@@ -5,7 +5,7 @@ These notes record the runs of the layout flow that decided something: what was 
 what the reports said, and what changed because of it. The flow itself is described
 by the Makefile, ``tools/pnr.mk`` and ``flow/``. Pictures of the latest run on the
 synthesized netlist are ``placed.png`` (cell density after detailed placement) and
-``routed.png`` (the clock wiring), both drawn from full24 by ``flow/picture.tcl``.
+``routed.png`` (the clock wiring), drawn from full24 and full26 by ``flow/picture.tcl``.
 
 Records
 -------
@@ -79,6 +79,10 @@ Records
 * ``closure_12_last_clock_passes.rst``: the clock passes and repair rounds
   after the ECO's timing rounds, the faults found in them, how full24 was
   made, its own reports and its sign-off.
+* ``closure_13_port_budgets.rst``: why the ECO's final report and sign-off
+  disagreed on the clk port paths, the last rounds on sign-off's port budgets,
+  the skew buffers of the crossing registers, full25 (with its sign-off) and
+  full26, and the trials that were dropped.
 
 Summary
 -------
@@ -388,6 +392,24 @@ tracks. DRC counts the router's violations. Area is the design area that the flo
      - 84
      - 0 (router)
      - 4,490,476
+   * - full25, ``make signoff`` of fd7f48c from a clean clone: ECO and the last rounds on sign-off's port budgets (``closure_13``)
+     - synthesized, 77,103 cells, two lanes, 447 clock gates
+     - whole sign-off (SIGNOFF FAIL: routing check's router killed for memory; slack -0.0104 ns and cell-area goal open)
+     - -0.01 (last rounds)
+     - -0.02 (last rounds)
+     - +0.08 (last rounds)
+     - 84
+     - 0 (router)
+     - 4,489,901
+   * - full26, full25's ECO database through a52df8a's crossing registers' stage and last rounds (``closure_13``)
+     - synthesized, 77,103 cells, two lanes, 447 clock gates
+     - sign-off's routing, antenna, clocks, electrical and crossings checks passed, slack open (-0.0089 ns); the others not run
+     - -0.01 (last rounds)
+     - -0.02 (last rounds)
+     - +0.08 (last rounds)
+     - 84
+     - 0 (router)
+     - 4,489,924
 
 The hold figure of the first two rows is the estimate after detailed routing, before
 the ECO stage existed in its present form. The throw-away netlist had four lanes and
